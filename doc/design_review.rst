@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported the faults they could show. A second reading
+of the plan added cases R2-1 to R2-5. Each row gives the failing case, its
+severity, the fix now in the Interface specification or the design plan, and
+the test or run that covers it. Bench runs are named as ``level:run``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Engine 0 gets neurons 5, 9, 5 in three cycles. The third read meets the
+       first write on one edge and returns the old word, and forwarding only
+       from the item just ahead drops the first weight.
+     - high
+     - The accumulate stage compares with the state-write stage and with the
+       word written one cycle earlier, and takes the younger match. Sweep
+       writes, mirror words and table writes join the compare. The state
+       memory model returns the old word.
+     - ncc_core:forward (distances 1, 2, 3, local and mirror, across the
+       sweep)
+   * - DR-2
+     - During fan-out walks, a table read at r1 needs ``ev_out``, which is
+       full of r1's own walk; r1's input stops, the distributor waits, the
+       router's local input stops, and the merge never drains r1.
+     - high
+     - A one-entry response register beside the output queue, so input
+       never waits on output. One read outstanding per core; a read that
+       finds the register busy is dropped and counted.
+     - ncc_core:tables, ncc_cluster:tables
+   * - DR-3
+     - Markers were not credited, so the link stopped after four steps; two
+       partners sending partner-bound items both filled their queues behind
+       stalled engines; four credits did not cover the six-cycle loop.
+     - high
+     - Every word taken off the queue counts, markers included. Credits are
+       reserved before issue, received words take the engine slot first,
+       and the queue and credits are eight.
+     - ncc_core:mirror, ncc_cluster:mirror
+   * - DR-4
+     - Source (0,0), region x 2..3, y 2..3: XY to (2,2) then needs an X hop
+       after Y hops to reach (3,2) and (3,3), which breaks the deadlock
+       argument.
+     - high
+     - Dimension-ordered tree: copies along the source's row in X into every
+       column of the region, then Y in each column.
+     - ncc_cluster:multicast
+   * - DR-5
+     - A ring frame in the first ring cycle after reset reaches a node still
+       held in reset; a ring reset just after a crossing request cleared the
+       data that the clk side was about to write.
+     - high
+     - Valid and ready on every ring hop, ready low in reset and while the
+       crossing is busy; the crossing's address and data registers are not
+       reset.
+     - ncc_core:ring, ncc_cluster:ring
+   * - DR-6
+     - Spikes between cores of one cluster never cross its ports, so the host
+       cannot tell when a step's spikes have all been accepted.
+     - high
+     - Idle flags and packet counters on every ring node, with a stated
+       host contract (two equal reads of all nine nodes).
+     - ncc_cluster:steps (ticks on status, an early tick counted)
+   * - DR-7
+     - The second half of a table write to bank word 17 arrives while earlier
+       spikes still read the bank, and either steals a cycle or changes a
+       weight that an earlier spike reads.
+     - medium
+     - Table writes go down the pipeline in order with the spikes and take
+       their engine's weight-read or state-write slot for one cycle.
+     - ncc_core:tables
+   * - DR-8
+     - An outline sized from synthesized area, (3,700 + 5,510) / 0.56, reads
+       59 to 63% once scan, the tree and repair are in.
+     - medium
+     - The outline is sized from the projected routed area, 165 x 110 um,
+       and frozen from the first routed run.
+     - floorplan check; routed utilization in runs/
+   * - DR-9
+     - About 1,100 SRAM inputs need 50 ps of hold; buffers alone pass the 8%
+       hold-buffer limit.
+     - medium
+     - HB delay cells allowed for hold repair, state memory mask tied in the
+       wrapper, hold area carried in the outline.
+     - hold-buffer share script after the first routed core
+   * - DR-10
+     - One feed point a bump at 50 um scales to 1.7 to 1.9% against the
+       cluster's 1.5%.
+     - medium
+     - Bumps given as feed points over the pad footprint; the pitch chosen
+       for about 1.2%.
+     - sign-off IR at the cluster
+   * - DR-11
+     - With five or six engines a core has 320 or 384 neurons against a
+       256-word fan-out directory, and one item per engine no longer fits
+       64 bits.
+     - low
+     - Types 2 and 3 drive every engine from one entry; types 0 and 1 carry
+       four items; neurons at 256 and above are readout only.
+     - ncc_core:types and ncc_core:fire at the chosen NUM_ENGINES
+   * - DR-12
+     - rst_n between the two halves of a table write pairs the second half
+       with a cleared first half.
+     - low
+     - Halves are paired by the half bit, select and address; an unpaired
+       half is dropped and counted.
+     - ncc_core:tables (reset between halves)
+   * - DR-13
+     - A reset pulse shorter than a cycle is seen by one level's
+       synchronizer and missed by another, and the partners' counts diverge.
+     - low
+     - Synchronizers assert at once and release synchronously, so every
+       level sees every pulse.
+     - ncc_core:resets, ncc_cluster:resets
+   * - R2-1
+     - rst_n falls just before an edge; the synchronizer's output reaches the
+       synchronous reset of thousands of flops with no timing relation to
+       clk, and a state write can keep its enable while some address bits are
+       already cleared.
+     - high
+     - Two plain flops after each synchronizer; only their timed output
+       resets the logic, so assertion and release are both synchronous and
+       timed by sign-off.
+     - sign-off crossings (the raw reset reaches only synchronizers) and
+       timing of the reset nets; ncc_core:resets
+   * - R2-2
+     - Spine registers at 550 ps of insertion leave 61 ps on a mesh output
+       path if the 530 ps output delay counts from the clk pin.
+     - none
+     - The case does not hold: the budgets count from the mean clock
+       arrival at the port registers, which the adjacent cluster shares.
+       About 28 ps of OCV on the launch leg remains. The mesh output
+       registers are placed beside their pins all the same.
+     - sign-off slack of the mesh ports with the built clock tree
+   * - R2-3
+     - A fan-out table write reaches the head of the queue during the walk;
+       holding it until the walk ends can deadlock the cluster, and writing
+       at once makes packets depend on network delay.
+     - medium
+     - Fan-out table accesses take the table's port ahead of the walk and
+       never wait for it; the host writes these tables only while the walk
+       is done.
+     - ncc_core:steps (fan-out write during a walk)
+   * - R2-4
+     - A table write at the head, a spike of p behind it, and the partner's
+       marker arrive; the core ends p and later drops the spike as late.
+     - medium
+     - The partner's marker ends p only when no spike of p is in the input
+       register or anywhere in the queue; table packets ahead are processed
+       first.
+     - ncc_core:steps
+   * - R2-5
+     - A ring node accepts a write while its clk domain is in reset, and the
+       register ends with either value.
+     - medium
+     - The node holds ready low while the clk domain is in reset; a write
+       already accepted is performed once after the reset.
+     - ncc_core:ring

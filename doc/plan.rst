@@ -1,0 +1,413 @@
+Neuron core cluster: design plan
+================================
+
+The neuron core cluster is one tile of a 4 x 4 mesh of a neuromorphic
+processor, built in ASAP7 at 850 MHz. It holds eight copies of one hardened
+core partition, ``ncc_core``, in two columns of four on either side of a
+vertical spine. The spine carries a five-port mesh router, a registered
+distributor that hands packets to the cores, an 8:1 merge that collects their
+outgoing packets, and the first node of the configuration ring. Each core
+expands incoming spike packets through a fan-in table, accumulates weights
+into neuron currents in its neuron engines, runs the neuron models in a fire
+phase, and turns fired neurons into outgoing packets through a fan-out table.
+The connection tables follow the two-level scheme of *TaiBai: A fully
+programmable brain-inspired processor with topology-aware efficiency*,
+section III-D (directory and information entries, four entry types,
+decoupled convolution weight addressing).
+
+The formats, registers and protocol rules are in the Interface specification.
+This document gives the structure, the floorplan, the clocking, and the
+budgets that follow from them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - top module
+     - contents
+     - planned size
+   * - ncc_core
+     - ``ncc_core``
+     - one core, hardened once, placed eight times
+     - 26,000 cells, 12 SRAMs
+   * - ncc_cluster
+     - ``ncc_cluster``
+     - ``u_core_l0`` to ``u_core_l3`` (left column, mirrored),
+       ``u_core_r0`` to ``u_core_r3`` (right column), ``u_spine`` (flat)
+     - 15,000 cells of its own; 223,000 cells and 96 SRAMs as placed
+
+Row 0 is the southern row, and cores l_k and r_k of row k are mirror
+partners. The parameter ``NUM_ENGINES`` (3 to 6) sets the engines of a core;
+each engine brings one weight bank and one state memory, so a core has
+``2 * NUM_ENGINES + 4`` SRAMs. Throughput follows the engine count.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches
+   * - ``clk``
+     - 1176 ps (850 MHz)
+     - every router, distributor, merge, core and engine register
+   * - ``ring_clk``
+     - 5.0 ns (200 MHz), asynchronous to ``clk``
+     - the ring nodes only
+
+In scan shift both clocks run at 10 ns. The modes are ``func`` and ``shift``,
+and ``scan_en`` is held by case analysis at 0 in ``func`` and at 1 in
+``shift``. Capture runs at speed and is timed by ``func``. Uncertainty is
+35 ps for setup and 8 ps for hold on every clock, with 5% OCV on cells and
+nets. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. The
+SRAM views are typical only and carry a further 10% derate.
+
+The two resets, ``rst_n`` and ``ring_rst_n``, are asynchronous at the cluster
+pins. Each level synchronizes each reset into its own domain behind a wrapper
+(``ncc_reset_sync``): three flops that assert at once and release on the third
+edge, then two plain flops. Only the last flop's output resets the logic, as a
+synchronous reset. The asynchronous assertion of the first stage catches a
+pulse of any width, and the two plain flops make the assertion reach every
+register on the same clock edge. Without them, an assertion just before an
+edge could clear some address bits of an SRAM write while its enable is still
+set, and the write would land on the wrong word. ASAP7 has no scan flop with
+an asynchronous reset, which is another reason why the logic takes the reset
+synchronously. The reset flops stay off the scan chains.
+
+Core
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - input queue
+     - input register and four-entry queue behind ``ev_in``; decode of type
+       and phase
+   * - fan-in
+     - directory lookup with tag check, entry walk at one entry a cycle,
+       entry types 0 to 3
+   * - weight address
+     - ``g * KSQ + local``: the global axon times k squared plus the local
+       axon, for every entry type
+   * - issue
+     - one item per engine per cycle; mirror words first; at most one
+       partner-bound item a cycle, with its credit reserved
+   * - neuron engine (x NUM_ENGINES)
+     - weight bank read, state read, 24-bit saturating accumulate with
+       same-neuron forwarding, state write; the fire sweep
+   * - scheduler
+     - integrate, drain, marker, wait, sweep; tick and step rules
+   * - fan-out
+     - fired-neuron bitmap, directory and entry walk, packet build,
+       four-entry output queue behind ``ev_out``
+   * - mirror link
+     - transmit with credit count, receive queue of eight words, markers
+   * - table port
+     - in-band table writes in 32-bit halves, reads with a one-entry
+       response register beside the output queue
+   * - ring node and registers
+     - ``ring_clk`` node, request and acknowledge crossing, register file
+
+.. list-table:: Memories of one core
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - words x bits
+     - area (um2 each)
+   * - fan-in directory
+     - fakeram7_256x32
+     - 1
+     - 256 x 32
+     - 351
+   * - fan-in entries
+     - fakeram_256x64
+     - 1
+     - 256 x 64
+     - 702
+   * - weight bank
+     - fakeram_256x64
+     - NUM_ENGINES
+     - 256 x 64
+     - 702
+   * - state memory
+     - fakeregfile_64x64 (1R1W)
+     - NUM_ENGINES
+     - 64 x 64
+     - 234
+   * - fan-out directory
+     - fakeram7_256x32
+     - 1
+     - 256 x 32
+     - 351
+   * - fan-out entries
+     - fakeram7_128x64
+     - 1
+     - 128 x 64
+     - 361
+
+With four engines the SRAMs take 5,511 um2. Every SRAM stands behind a
+wrapper (``ncc_sram_256x32``, ``ncc_sram_256x64``, ``ncc_sram_128x64``,
+``ncc_regfile_64x64``) and has a behavioural model of our own, since the
+kit's models are missing or have the wrong ports. The state memory's model
+returns the old word when a read and a write meet on one address.
+
+Integrate pipeline
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1 IN
+     - packet captured in the input register next to ``ev_in``
+   * - 2 DA
+     - queue head decoded; fan-in directory address presented
+   * - 3 DD
+     - directory word, tag check, entry address presented, ``g * KSQ``
+   * - 4 ED
+     - entry word decoded into items, weight addresses
+   * - 5 WA
+     - issue; weight bank and state memory addresses presented
+   * - 6 ACC
+     - weight lane selected, forwarding, 24-bit saturating add
+   * - 7 SW
+     - state word written
+
+A packet taken at ``ev_in`` on one edge has its first accumulate written
+seven edges later, within the ten cycles allowed. The directory lookup of the
+next packet overlaps the entry walk of the current one, so packets with
+several entries keep every engine busy.
+
+The state memory is read in WA and written in SW. An item in WA reads a word
+that the two items ahead of it (in ACC and SW) have not yet written, because
+the memory returns the old word when the SW write and a read meet. The ACC
+stage therefore compares its neuron with the item in SW and with the item
+written one cycle earlier, and takes the younger match in place of the memory
+word. Sweep writes, received mirror words and table writes go through the
+same compare. An engine thus takes one item a cycle and never stalls.
+
+Table writes to weights and states travel down this pipeline in order with
+the spikes and take their engine's weight-read or state-write slot for one
+cycle, so earlier spikes see the old word and later ones the new word.
+
+Steps
+~~~~~
+
+A core integrating step p ends it on a tick for p at the head of its queue, a
+packet of step p + 1 at the head, or the partner's marker for p when no spike
+of p is left in its input register or queue. It then drains its pipeline and
+sends its own marker after its last partial current of the step. The sweep of
+p starts once the partner's marker for p has arrived and every word before it
+has been integrated. Each engine sweeps its 64 neurons at one a cycle and sets
+a bit of the fired-neuron bitmap for every neuron below 256 that fires. The
+fan-out walk then drains the bitmap while the core integrates step p + 1.
+
+Mirror link
+~~~~~~~~~~~
+
+Each core sends 32-bit words to its partner, flop to flop in one cycle: a
+target neuron with a signed partial current, or a phase marker. The receiver
+queues eight words and returns a link-up bit and a count of the words it has
+taken off its queue. The credit loop is six cycles (send, receive register,
+queue, take, count register, sender's input register), so eight credits carry
+one word a cycle. Because a partner-bound item reserves its credit before it
+issues, and received words take their engine's slot ahead of local items,
+received words always drain and two partners sending to each other cannot
+block each other.
+
+Spine
+-----
+
+The router has five ports, a four-entry input buffer on each and a round-robin
+arbiter on each output. Unicast goes X first, then Y. Region multicast, ticks
+and broadcast follow a dimension-ordered tree: along the source's row in X,
+then in Y in each column of the rectangle, never turning back from Y to X, so
+routes cannot form a cycle. Mesh links are registered on both sides.
+
+The distributor takes the router's local output into a centre register, then
+into a register beside each core. The merge takes a register beside each core
+and merges the pairs of each row, then the rows of each half, then the
+halves, round robin at each stage, into the router's local input. A sweeping
+core holds its distributor register, so the centre register can wait on it
+for at most one sweep (64 cycles plus the pipeline); the workload run
+measures the cost.
+
+The ring enters at the south edge, passes the spine's node, goes up the left
+column and down the right, and leaves at ``ring_out``. Each hop is one
+``ring_clk`` register stage with valid and ready.
+
+Floorplan
+---------
+
+Core outline
+~~~~~~~~~~~~
+
+Utilization is counted on the routed core, so the outline is sized from the
+routed cell area. The first estimate of the synthesized cell area was about
+3,700 um2. Scan, the clock tree, hold and timing repair add 15 to 30%, giving
+4,250 to 4,800 um2 of routed cells. With 5,511 um2 of SRAM the core at 56%
+needs 17,400 to 18,400 um2. The first outline is 165 um across (away from the
+spine) by 110 um tall, 18,150 um2, which reads 56% at a routed cell area of
+4,650 um2 (26% over synthesis). The height leaves a band of 26 um between two
+stacked 42 um SRAMs for the east-west wires, which the SRAMs block on M1 to
+M4. The first routed run sets the outline that is then frozen.
+
+All signal pins and the clock tap sit on the spine-facing edge, which is west
+in the abstract, with ``clk`` at the midpoint of that edge. Pins are grouped
+by interface, and each ``mir_tx`` bit lies on the track next to the same
+``mir_rx`` bit, so that both directions cross the spine with one short jog.
+About 300 signal pins on a 110 um edge leave more than 0.3 um a pin, six M4
+tracks.
+
+The interface logic sits along the pin edge. The fan-in and fan-out tables
+stand in the next column, the fan-in tables flush with the north edge and the
+fan-out tables flush with the south edge. The engines fill the rest in two
+rows of two, each a weight bank and a state memory facing the engine's logic
+across a channel. SRAM pins are on the macro's left edge on M4, so SRAMs keep
+R0 or MY and their pins stay horizontal. They sit flush with the core's north
+and south edges and never face the core boundary or another SRAM's back.
+
+Cluster outline
+~~~~~~~~~~~~~~~
+
+The cores are 110 um tall and 8 um apart in a column, so the column is
+4 x 110 + 3 x 8 = 464 um, and the cluster is 468 um tall with 2 um margins.
+Two 165 um cores and a 30 um spine make 360 um, and the cluster is 362 um
+wide. The right column is placed R0 and the left column MY, so the
+spine-facing edge of every core faces the spine and one abstract serves both
+sides. Core origins sit on a grid that keeps the rows and the M2 and M4
+tracks aligned in both orientations (a multiple of the row height, 0.27 um,
+vertically and of the M1 and M3 pitch, 0.036 um, horizontally). The channels
+between cores are 8 um, within the 10 um limit.
+
+The router sits at the spine's middle, and the distributor and merge
+registers of each row sit beside that row's pins. The N and S mesh pins are
+at the spine's ends, the E and W pins at mid-height on the side edges, and
+the E and W buses cross the cores on M6 with repeaters in the middle channel.
+The ring, scan, ``clk`` and resets are on the south edge, ``clk`` on the
+spine's centre line.
+
+Layers
+~~~~~~
+
+The core routes on M1 to M5 and has its supply pins on M5 straps. The cluster
+routes signals on M1 to M7. M6 and M7 carry the clock H-tree and the straps
+that reach the cores' M5 pins, and M8 and M9 carry power from a regular array
+of bumps.
+
+Clock tree
+----------
+
+A trunk runs on M7 from the ``clk`` pin to the H-tree root at the cluster's
+centre. From there the tree splits north and south to the middle of each
+half, again to each row, and then east and west on M6 to the two taps of the
+row. Buffers and wire lengths are equal on every branch, so the tap arrivals
+match by construction. The tree is built by its own script from computed
+positions with non-default rules, and the tree builder only builds below the
+taps. Inside a core the tree starts at the tap and reaches every flop and
+SRAM clock pin, with the SRAM clocks on the register tree.
+
+.. list-table:: Clock budget from the cluster pin
+   :header-rows: 1
+
+   * - segment
+     - budget
+     - limit
+   * - pin to the eight taps
+     - 250 ps
+     -
+   * - tap to any flop or SRAM clock inside a core
+     - 300 ps
+     -
+   * - pin to any flop or SRAM clock
+     - 550 ps
+     - 595 ps
+   * - spread of the tap arrivals
+     - within 15 ps
+     - 15 ps
+   * - skew over every flop and SRAM clock of the cluster
+     -
+     - 100 ps
+
+The spine's registers hang on the row nodes and the root, and their tree is
+balanced to the cores' insertion delay, so spine-to-core paths see little
+skew. Mirror-link and spine-to-core flops share the tree only down to their
+row node, so 5% OCV falls on the legs, the taps and the core's own tree:
+about 5% of 300 ps on each side, 30 ps between a launch and a capture flop
+in two cores. Core inputs carry the hold delay for the worst of the eight
+placements inside the partition, so one abstract serves every copy.
+
+The mesh port budgets (530 ps in and out) count from the mean clock arrival
+at the port registers, as the adjacent cluster's registers see the same
+insertion delay. What remains on an output path is the OCV on the launch
+leg, about 5% of 550 ps, or 28 ps: 1176 - 530 - 35 - 28 = 583 ps for the
+register's clock-to-output, the wire and the output buffer. The mesh output
+registers are still placed beside their pins, so that the long wire of the E
+and W buses lies inside the cluster, between two registers.
+
+Power
+-----
+
+Static IR drop is 2.5% per rail in all, 1.0% inside the core and 1.5% from the
+bumps to the core pins, since the drops of the two levels add. SRAM power is
+estimated at 1.2 mW per 256x64, 0.9 mW per 128x64 and 0.8 mW per 256x32 and
+64x64, which gives 10.9 mW of SRAM power per core with four engines
+(5 x 1.2 + 0.9 + 2 x 0.8 + 4 x 0.8) and 87 mW for the cluster. Each bump is
+given to sign-off as feed points over its pad's footprint on the straps, and
+the pitch is chosen from the power density so that the cluster's own drop
+stays near 1.2%.
+
+Test
+----
+
+Each core has eight scan chains and the spine six, of at most 800 flops each.
+Chains never mix clocks: the ring-domain flops of each core take one chain of
+their own, and no chain ends on a synchronizer's first stage. Clock gates have
+a test enable tied to ``scan_en``. Hold repair may use the kit's HB delay
+cells, since about 1,100 SRAM inputs a core need some 50 ps of hold each, and
+the hold buffers must stay under 8% of the core's cell area (10% flat).
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measured by
+   * - 850 MHz at SS, hold at SS and FF, both levels
+     - sign-off timing at each level
+   * - hold core-to-core and spine-to-core, both corners, flat with
+       parasitics
+     - flat timing script
+   * - mesh ports 530 ps, ring ports 2.5 ns
+     - sign-off constraints and slack at the cluster
+   * - tap arrivals within 15 ps, pin to any flop or SRAM clock 595 ps,
+       skew 100 ps
+     - flat clock script
+   * - hold buffers under 8% of core cell area, 10% flat
+     - own script
+   * - SLVT at most 28% of cells per level
+     - own script
+   * - IR 1.0% core, 1.5% cluster
+     - sign-off IR at each level
+   * - core at 56% utilization, channels at most 10 um, pin sides, macro
+       orientation, chains
+     - floorplan check in CI
+   * - port budgets valid in all eight contexts
+     - flat timing script
+   * - ten cycles to the first accumulate, one-cycle accumulate and mirror
+       link
+     - testbench checks and RTL assertions
+   * - four accumulates a cycle per core (0.975 per engine and cycle)
+     - workload run, ``FIGURE accumulates_per_cycle`` and ``FIGURE engines``
