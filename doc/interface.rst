@@ -270,18 +270,19 @@ Writes
   to a 32-bit table is dropped and counted in ``ERR_HALF``. A 64-bit word is
   written by two packets: half 0 (bits 31..0) is held in a one-entry pending
   register with its select and address, and the word is written when half 1
-  with the same select and address arrives. A half 1 with no matching pending
+  with the same select and the same 8-bit address field arrives. A half 1 with no matching pending
   half is dropped and counted in ``ERR_HALF``. A half 0 that arrives while
   another is pending replaces it, and the older is counted in ``ERR_HALF``.
   Spikes, ticks and reads between the halves do not disturb the pair. A clk
   reset clears the pending half without counting it.
 
 Reads
-  A read returns one response packet with the 32 bits that half selects. At
-  most one read may be outstanding at a core (the port contract). A read that
-  reaches the core while the response register is full, or while an earlier
-  read is still in flight, is dropped and counted in ``ERR_READ``, and gets no
-  response. The response register sits beside the output queue, so a read is
+  A read returns one response packet with the 32 bits that half selects; half
+  1 of a 32-bit table reads as 0. At most one read may be outstanding at a
+  core (the port contract). A read is outstanding from the cycle it leaves the
+  input queue until its response has been sent at ``ev_out``. A read that
+  leaves the queue while another is outstanding is dropped and counted in
+  ``ERR_READ``, and gets no response. The response register sits beside the output queue, so a read is
   never held up by outgoing spikes. When both are waiting for ``ev_out``, the
   response goes first.
 
@@ -560,7 +561,9 @@ drain. The loop (send, receive, queue, take, count, back) is six cycles, so
 eight credits cover one word a cycle.
 
 A partner-bound item leaves on ``mir_tx`` in the cycle in which a local item
-issued with it is written to the state memory.
+issued with it is written to the state memory. The receiver does not check
+the step number of a marker, and it takes and discards, without a count, a
+current word that names an engine it does not have.
 
 Core ports (ncc_core)
 ---------------------

@@ -173,20 +173,29 @@ Integrate pipeline
    * - 2 DA
      - queue head decoded; fan-in directory address presented
    * - 3 DD
-     - directory word, tag check, entry address presented, ``g * KSQ``
-   * - 4 ED
+     - directory word, tag check, walk register loaded, ``g * KSQ``
+   * - 4 EA
+     - entry address presented from the walk register
+   * - 5 ED
      - entry word decoded into items, weight addresses
-   * - 5 WA
+   * - 6 WA
      - issue; weight bank and state memory addresses presented
-   * - 6 ACC
+   * - 7 ACC
      - weight lane selected, forwarding, 24-bit saturating add
-   * - 7 SW
+   * - 8 SW
      - state word written
 
 A packet taken at ``ev_in`` on one edge has its first accumulate written
-seven edges later, within the ten cycles allowed. The directory lookup of the
-next packet overlaps the entry walk of the current one, so packets with
-several entries keep every engine busy.
+eight edges later, within the ten cycles allowed. The walk register costs
+the plan's seven stages one more, and keeps the directory's read data off
+the entry memory's address pins. The directory lookup of the next packet
+overlaps the entry walk of the current one, and a second walk waits in a
+next-walk register, so packets with several entries keep every engine busy.
+A table access holds the input queue from the moment it is taken until it has
+completed, which orders it with the spikes at a cost of eight to ten cycles a
+table packet. The fire sweep passes two more stages for the neuron models
+between ACC and SW. The step ends only after the last sweep write, so
+nothing needs forwarding from them.
 
 The state memory is read in WA and written in SW. An item in WA reads a word
 that the two items ahead of it (in ACC and SW) have not yet written, because
