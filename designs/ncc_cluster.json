@@ -1,0 +1,37 @@
+{
+  "top": "ncc_cluster",
+  "files": ["rtl/common/*.v", "rtl/mem/*.v", "rtl/core/*.v", "rtl/spine/*.v", "rtl/ncc_cluster.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ncc_cluster_tb",
+    "files": ["tb/model/ncc_core_model.sv", "tb/model/ncc_cluster_model.sv", "tb/ncc_cluster_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 35,
+    "plusargs": [
+      "+test=workload",
+      "+test=unicast",
+      "+test=multicast",
+      "+test=saturate",
+      "+test=read_walk",
+      "+test=mirror",
+      "+test=ring_reset",
+      "+test=tick",
+      "+test=reset",
+      "+test=stalls +seed=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/model/ncc_cluster_model.sv",
+  "macros": ["ncc_core", "fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["sdc/ncc_cluster.sdc"]},
+  "goal": {"figure": "accumulates_per_engine_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,73 @@
+# Neuron core cluster: the spine, flat, and eight copies of the hardened core
+include = "signoff/ncc_cluster.limits.toml"
+design = "designs/ncc_cluster.json"
+patience = 3
+
+[files]
+synth = "build/ncc_cluster/synth/ncc_cluster.v"
+def = "build/ncc_cluster/final.def"
+gds = "build/ncc_cluster/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/ncc_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/ncc_cluster_shift.sdc"]
+
+# every other port and mode, and the drivers of clocks and resets
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# hardened core, by its own abstract and timing views
+[[macro]]
+name = "ncc_core"
+lef = "build/ncc_core/views/ncc_core.lef"
+gds = "build/ncc_core/final.gds"
+lib = { slow = "build/ncc_core/views/ncc_core_slow.lib", typical = "build/ncc_core/views/ncc_core_typical.lib", fast = "build/ncc_core/views/ncc_core_fast.lib" }
+
+# SRAMs inside each core
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# clock-domain crossings of the spine
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into the reset synchronizers of the spine and of every core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_ring_node.request", "u_spine.u_ring_node.acknowledge", "u_spine.u_reset_sync.timed"]
+reason = "ring node request and acknowledge, and the timed clk reset that holds the ring node off, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_ring_node.cross_read", "u_spine.u_ring_node.cross_addr", "u_spine.u_ring_node.cross_data", "u_spine.u_ring_node.read_data"]
+reason = "words held by the ring node while the synchronized request or acknowledge is high"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the spine chains are stitched after global placement and the cores come with theirs, and the RTL ties scan_out low"
