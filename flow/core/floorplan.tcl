@@ -1,0 +1,161 @@
+# ncc_core floorplan: outline, tracks, pins, SRAMs, rows and taps
+
+source [file join [file dirname [info script]] config.tcl]
+source $repo/flow/common/views.tcl
+source $repo/flow/common/macros.tcl
+set_thread_count $threads
+
+# Netlist and constraints
+read_views
+read_verilog $netlist
+link_design $design
+read_constraints $sdc_file
+set_wire_values
+set_dont_use $dont_use
+
+# Outline
+# The rows reach the west and east edges of the die, so the pins sit on the
+# row ends and the last state memory is flush with the east edge.
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 $core_margin $core_width [expr {$core_margin + $core_height}]]
+
+# Tracks
+# M4 starts at 24 nm, which puts the SRAM pins of both rows on track. M5
+# starts at 21 nm so that its tracks are symmetric about the centre line.
+set track_pitch 0.048
+set track_offset [expr {fmod(0.012 + $core_margin, $track_pitch)}]
+make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+foreach offset {0.0 0.045 0.081 0.117 0.153 0.189 0.225} {
+    make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
+}
+make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset $track_offset -y_pitch $track_pitch
+make_tracks M5 -x_offset 0.021 -x_pitch $track_pitch -y_offset $track_offset -y_pitch $track_pitch
+set_routing_layers -signal $signal_layers
+
+# Pins
+# Every pin is on the west edge, on M4. Groups run outwards from clk at the
+# midpoint: the mirror link and then ev_in to the north, where the fan-in
+# tables stand; ev_out, the ring, resets and scan to the south, beside the
+# fan-out tables. A slot is pin_step tracks, and each mir_tx bit takes the
+# track next to its mir_rx bit.
+set clk_track [expr {int(round(($die_height / 2 - $track_offset) / $track_pitch))}]
+set pin_x [expr {$pin_length / 2}]
+set pin_size [list $pin_length 0.024]
+
+proc bits {name width} {
+    set names {}
+    for {set i 0} {$i < $width} {incr i} { lappend names "$name\[$i\]" }
+    return $names
+}
+
+proc place_group {pins first_track direction} {
+    global pin_x pin_size pin_layer track_pitch track_offset pin_step
+    set track $first_track
+    foreach slot $pins {
+        set offset 0
+        foreach pin $slot {
+            set y [expr {$track_offset + ($track + $direction * $offset) * $track_pitch}]
+            place_pin -pin_name $pin -layer $pin_layer -location [list $pin_x $y] -pin_size $pin_size
+            incr offset
+        }
+        incr track [expr {$direction * $pin_step}]
+    }
+    return $track
+}
+
+place_pin -pin_name clk -layer $pin_layer -pin_size $pin_size \
+    -location [list $pin_x [expr {$track_offset + $clk_track * $track_pitch}]]
+
+set mirror [list [list mir_tx_valid mir_rx_valid]]
+foreach tx [bits mir_tx_data 32] rx [bits mir_rx_data 32] { lappend mirror [list $tx $rx] }
+foreach tx [bits mir_tx_credit 5] rx [bits mir_rx_credit 5] { lappend mirror [list $tx $rx] }
+set events_in [concat ev_in_valid ev_in_ready [bits ev_in_data 64]]
+set events_out [concat ev_out_valid ev_out_ready [bits ev_out_data 64]]
+set ring [concat ring_clk ring_in_valid ring_in_ready [bits ring_in_data 8] \
+    ring_out_valid ring_out_ready [bits ring_out_data 8]]
+set resets {rst_n ring_rst_n}
+set scan [concat scan_en [bits scan_in 8] [bits scan_out 8]]
+
+set group_gap [expr {4 * $pin_step}]
+set track [expr {$clk_track + $group_gap}]
+foreach group [list $mirror $events_in] {
+    set track [expr {[place_group $group $track 1] + $group_gap}]
+}
+set track [expr {$clk_track - $group_gap}]
+foreach group [list $events_out $ring $resets $scan] {
+    set track [expr {[place_group $group $track -1] - $group_gap}]
+}
+
+# SRAMs
+# Pins are on the macro's west edge, so R0 faces west and MY faces east. In
+# each row, west to east: a directory (MY) and its entry table (R0) face each
+# other across the table channel; then each engine is a weight bank (MY) and
+# a state memory (R0) facing the engine's logic across its own channel. Backs
+# abut backs, and the last state memory has its back on the east edge. The
+# fan-in tables and the first half of the engines sit flush north, the
+# fan-out tables and the rest flush south, with the band between them free for
+# the east-west wires.
+set srams [find_srams]
+set engines [llength [dict get $srams weight_bank]]
+set per_row [expr {($engines + 1) / 2}]
+set site_width 0.054
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    list [to_microns [$master getWidth]] [to_microns [$master getHeight]]
+}
+
+proc snap_up {x} {
+    global site_width
+    expr {ceil($x / $site_width - 1e-6) * $site_width}
+}
+
+proc put_macro {inst x row orient} {
+    global core_height core_margin
+    lassign [macro_size $inst] width height
+    set y [expr {$row eq "north" ? $core_margin + $core_height - $height : $core_margin}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    return [expr {$x + $width}]
+}
+
+set table_x [snap_up $interface_width]
+foreach row {north south} prefix {fanin fanout} {
+    set directory [dict get $srams ${prefix}_directory]
+    set entries [dict get $srams ${prefix}_entries]
+    set x [put_macro $directory $table_x $row MY]
+    set x [put_macro $entries [snap_up [expr {$x + $table_channel}]] $row R0]
+    set engine_x($row) $x
+}
+
+set slot_width 0.0
+foreach bank [lrange [dict get $srams weight_bank] 0 0] memory [lrange [dict get $srams state_memory] 0 0] {
+    set slot_width [expr {[lindex [macro_size $bank] 0] + [lindex [macro_size $memory] 0]}]
+}
+set engine_channel [expr {($core_width - $engine_x(north)) / $per_row - $slot_width}]
+puts [format "Floorplan: table channel %.2f um, engine channel %.2f um" $table_channel $engine_channel]
+
+for {set engine 0} {$engine < $engines} {incr engine} {
+    set row [expr {$engine < $per_row ? "north" : "south"}]
+    set bank [lindex [dict get $srams weight_bank] $engine]
+    set memory [lindex [dict get $srams state_memory] $engine]
+    set x [put_macro $bank [snap_up $engine_x($row)] $row MY]
+    set memory_x [snap_up [expr {$x + $engine_channel}]]
+    set memory_width [lindex [macro_size $memory] 0]
+    if {$memory_x + $memory_width > $core_width || ($engine + 1) % $per_row == 0} {
+        set memory_x [expr {$core_width - $memory_width}]
+    }
+    set engine_x($row) [put_macro $memory $memory_x $row R0]
+}
+
+# Rows and taps
+# Rows are cut back by the halo around every SRAM, which keeps cells off the
+# macro edges and leaves the pin side free for its hold buffers.
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+report_design_area
+write_db [stage_file OUT_DB $results/floorplan.odb]
+write_def [stage_file OUT_DEF $results/floorplan.def]

@@ -1,0 +1,49 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN ncc_core ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 164970 111240 ) ;
+ROW ROW_0 asap7sc7p5t 0 540 FS DO 3055 BY 1 STEP 54 0 ;
+ROW ROW_407 asap7sc7p5t 0 110430 N DO 3055 BY 1 STEP 54 0 ;
+COMPONENTS 6 ;
+    - u_fanin.u_entry.u_macro fakeram_256x64 + FIXED ( 48438 68700 ) FS ;
+    - u_fanout.u_entry.u_macro fakeram_256x64 + FIXED ( 48438 30000 ) N ;
+    - g_engine\[0\].u_engine.u_bank.u_macro fakeram_256x64 + FIXED ( 65178 540 ) N ;
+    - inside_halo INVx1_ASAP7_75t_R + PLACED ( 64900 20000 ) N ;
+    - core_flop SDFHx1_ASAP7_75t_R + PLACED ( 10000 50000 ) N ;
+    - ring_flop SDFHx1_ASAP7_75t_R + PLACED ( 10000 40000 ) N ;
+END COMPONENTS
+PINS 9 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -96 -12 ) ( 96 12 ) + FIXED ( 96 20024 ) N ;
+    - ring_clk + NET ring_clk + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -96 -12 ) ( 96 12 ) + FIXED ( 96 26024 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -96 -12 ) ( 96 12 ) + FIXED ( 96 10024 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -96 -12 ) ( 96 12 ) + FIXED ( 96 10424 ) N ;
+    - ev_out_valid + NET ev_out_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -96 -12 ) ( 96 12 ) + FIXED ( 164874 60024 ) N ;
+    - mir_tx_data[0] + NET mir_tx_data[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -96 -12 ) ( 96 12 ) + FIXED ( 96 57024 ) N ;
+    - mir_rx_data[0] + NET mir_rx_data[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -96 -12 ) ( 96 12 ) + FIXED ( 96 57408 ) N ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT + LAYER M6 ( -60 0 ) ( 60 111240 ) + FIXED ( 1200 0 ) N ;
+    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
+      + PORT + LAYER M5 ( -60 0 ) ( 60 111240 ) + FIXED ( 1392 0 ) N ;
+END PINS
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M5 120 + SHAPE STRIPE ( 1200 0 ) ( 1200 111240 )
+      NEW M6 288 + SHAPE STRIPE ( 0 3000 ) ( 164970 3000 ) ;
+END SPECIALNETS
+NETS 5 ;
+    - clk ( PIN clk ) ( core_flop CLK ) + USE SIGNAL ;
+    - ring_clk ( PIN ring_clk ) ( ring_flop CLK ) + USE SIGNAL ;
+    - scan_in[0] ( PIN scan_in[0] ) ( core_flop SI ) + USE SIGNAL ;
+    - chain_0_1 ( core_flop QN ) ( ring_flop SI ) + USE SIGNAL ;
+    - scan_out[0] ( PIN scan_out[0] ) ( ring_flop QN ) + USE SIGNAL ;
+END NETS
+END DESIGN
