@@ -13,7 +13,7 @@ CLUSTER := $(BUILD)/ncc_cluster
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: tools-present all synth-core synth-cluster floorplan-core place-core stitch-core \
+.PHONY: tools-present all floorplan-cluster place-cluster stitch-cluster bumps-cluster check-cluster-floorplan synth-core synth-cluster floorplan-core place-core stitch-core \
         equiv-synth equiv-core check-floorplan check-slvt \
         design-core design-cluster early-core early-cluster \
         signoff-design signoff-early signoff test clean FORCE
@@ -78,6 +78,38 @@ $(eval $(call core_stage,pdn,$(CORE)/floorplan.odb))
 $(eval $(call core_stage,scan_swap,$(CORE)/pdn.odb))
 $(eval $(call core_stage,place,$(CORE)/scan_swap.odb))
 $(eval $(call core_stage,stitch,$(CORE)/place.odb))
+
+# cluster layout, on the core's abstract and timing views
+CORE_VIEWS := $(CORE)/views
+CLUSTER_LAYOUT := CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_RESULTS=$(CLUSTER) CORE_VIEWS=$(CORE_VIEWS)
+CLUSTER_SETTINGS := $(wildcard flow/cluster/config.tcl flow/cluster/cores.tcl flow/common/*.tcl)
+
+# $(call cluster_stage,STAGE,INPUT_DB)
+define cluster_stage
+$(CLUSTER)/$(1).sha256: $(2) FORCE
+	$$(call checksum,$$@,$(2) $(CLUSTER_SDC) $(CORE_VIEWS)/ncc_core.lef $(CORE_VIEWS)/ncc_core_slow.lib flow/cluster/$(1).tcl $(CLUSTER_SETTINGS),$$(TOOL_VERSIONS))
+
+$(CLUSTER)/$(1).odb: $(CLUSTER)/$(1).sha256
+	@mkdir -p $(CLUSTER)/logs
+	$(CLUSTER_LAYOUT) IN_DB=$(2) OUT_DB=$(CLUSTER)/$(1).odb OUT_DEF=$(CLUSTER)/$(1).def OUT_NETLIST=$(CLUSTER)/$(1).v \
+	$$(call layout,flow/cluster/$(1).tcl,$(CLUSTER)/logs/$(1).log)
+endef
+
+$(eval $(call cluster_stage,floorplan,$(CLUSTER_NETLIST)))
+$(eval $(call cluster_stage,pdn,$(CLUSTER)/floorplan.odb))
+$(eval $(call cluster_stage,scan_swap,$(CLUSTER)/pdn.odb))
+$(eval $(call cluster_stage,place,$(CLUSTER)/scan_swap.odb))
+$(eval $(call cluster_stage,stitch,$(CLUSTER)/place.odb))
+
+floorplan-cluster: $(CLUSTER)/floorplan.odb
+place-cluster: $(CLUSTER)/place.odb
+stitch-cluster: $(CLUSTER)/stitch.odb
+
+bumps-cluster: $(CLUSTER)/pdn.odb
+	IN_DB=$(CLUSTER)/pdn.odb $(call layout,flow/cluster/bumps.tcl,$(CLUSTER)/logs/bumps.log)
+
+check-cluster-floorplan: $(CLUSTER)/stitch.odb
+	python3 checks/cluster_floorplan_check.py $(CLUSTER)/stitch.def
 
 floorplan-core: $(CORE)/floorplan.odb
 place-core: $(CORE)/place.odb

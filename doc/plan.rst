@@ -364,6 +364,111 @@ register's clock-to-output, the wire and the output buffer. The mesh output
 registers are still placed beside their pins, so that the long wire of the E
 and W buses lies inside the cluster, between two registers.
 
+Core port budgets
+-----------------
+
+Every core port is registered next to its pin, and so is the port at the
+other end, in the spine or in the mirror partner. A budget is therefore split
+between two flops and one short wire, and we give the core the larger share
+only where its side is the one that must absorb placement effects (hold
+buffers on its inputs, the SRAM-crowded interior). All budgets count from the
+mean clock arrival at the core's own registers, as the sign-off timing does,
+so skew between our registers and the far flop must be carried inside the
+budget and not on top of it.
+
+The figures below use the slow corner (SS, 0.63 V, 100 C) with the 5% late
+derate. A scan flop (SDFHx1, RVT) has a clock-to-output of about 95 ps into a
+few femtofarads and a setup time of about 55 ps. A BUFx4 with 10 fF takes
+about 25 ps. The unshared branches of the clock tree (row node to tap, and the
+core's own tree, about 350 ps in all) give up to 5% of skew on each side, so
+we allow 40 ps between a spine register and ours and between two partners.
+
+Spine to core and core to spine
+  The distributor register for each core and the merge register that takes
+  each core's output sit beside the core's pins, on the spine side of the
+  8 um channel. The far side needs its clock-to-output, an output buffer, at
+  most 20 um of wire and the skew allowance: 95 + 25 + 10 + 40 = 170 ps, which
+  we round to 200 ps. That leaves the core 1176 - 200 - 35 = 941 ps from its
+  pin to its input register, most of the cycle, which pays for the hold
+  buffers that the eight placements need on these inputs. ``ev_in_ready``
+  gets 400 ps, since the distributor uses it in the load enables of the core
+  register and, through the centre register, of all eight. ``ev_out_ready``
+  comes from the merge's row arbiter, about 500 ps into the cycle with the
+  wire, so its input delay is 600 ps. The core uses it only in the load
+  enable of its output register and the pop of its queue, well inside the
+  remaining 540 ps.
+
+Mirror link
+  The partners face each other across the 30 um spine, flop to flop in one
+  cycle. After 60 ps for the wire across the spine, with its repeater, and the
+  skew allowance, 1116 ps remain, and each core gets half (558 ps). The input
+  delay on ``mir_rx_*`` and ``mir_tx_credit`` is therefore the partner's 558 ps
+  plus the 60 ps of channel, 618 ps, and the output delay on ``mir_tx_*`` and
+  ``mir_rx_credit`` is the same 618 ps seen from the sending side. A core
+  needs about 150 ps on each side (clock-to-output and a buffer, or a buffer
+  and setup), so the split leaves both partners well over 300 ps of slack.
+
+Configuration ring
+  Ring hops are ring_clk flop to flop between neighbouring nodes, and we split
+  the 5 ns period evenly, 2.5 ns each way, as at the cluster's ring ports.
+
+Hold
+  Every minimum input delay is 0 ps. The fastest far flop (about 25 ps from
+  clock to output at FF) is still later than the earliest skew between our
+  tree and the spine's or the partner's (about 18 ps), so data never arrives
+  before our mean clock edge. Minimum output delays are 0 ps as well: the
+  receiving side carries its own hold delay, which is why one abstract can
+  serve all eight places.
+
+.. list-table:: Core port budgets (ps, from the mean clock arrival)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input max
+     - output max
+     - min
+   * - ``ev_in_valid``, ``ev_in_data``
+     - clk
+     - 200
+     -
+     - 0
+   * - ``ev_out_ready``
+     - clk
+     - 600
+     -
+     - 0
+   * - ``ev_out_valid``, ``ev_out_data``
+     - clk
+     -
+     - 200
+     - 0
+   * - ``ev_in_ready``
+     - clk
+     -
+     - 400
+     - 0
+   * - ``mir_rx_valid``, ``mir_rx_data``, ``mir_tx_credit``
+     - clk
+     - 618
+     -
+     - 0
+   * - ``mir_tx_valid``, ``mir_tx_data``, ``mir_rx_credit``
+     - clk
+     -
+     - 618
+     - 0
+   * - ``ring_in_*``, ``ring_out_*``
+     - ring_clk
+     - 2500
+     - 2500
+     - 0
+
+The scan ports are timed only in the shift mode, at half of the 10 ns shift
+period each way, and ``rst_n`` and ``ring_rst_n`` are asynchronous and bounded
+to one core clock from the pin to their synchronizers. The budgets are checked
+in all eight placed contexts by the flat timing of the cluster.
+
 Power
 -----
 

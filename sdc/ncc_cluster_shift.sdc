@@ -28,10 +28,10 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # scan chains, half the shift period each way
-# Chains 0 to 5 are the spine's, then eight for each core, of which the
-# last (13, 21 .. 69) holds that core's ring_clk flops. Each scan port is
-# timed on the clock of its own chain.
-set ring_chains {13 21 29 37 45 53 61 69}
+# Chains 0 to 5 are the spine's, then eight for each core. The last of each
+# group (5, 13, 21 .. 69) holds the ring_clk flops. Each scan port is timed
+# on the clock of its own chain.
+set ring_chains {5 13 21 29 37 45 53 61 69}
 set clk_chains {}
 for {set chain 0} {$chain < 70} {incr chain} {
     if {$chain ni $ring_chains} { lappend clk_chains $chain }

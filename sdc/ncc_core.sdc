@@ -31,8 +31,12 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # events from and to the spine registers beside our pins
-set_input_delay {*}$core_clock -max 200 [get_ports {ev_in_valid ev_in_data[*] ev_out_ready}]
-set_input_delay {*}$core_clock -min 0 [get_ports {ev_in_valid ev_in_data[*] ev_out_ready}]
+set_input_delay {*}$core_clock -max 200 [get_ports {ev_in_valid ev_in_data[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {ev_in_valid ev_in_data[*]}]
+
+# ready from the merge passes its row arbiter first
+set_input_delay {*}$core_clock -max 600 [get_ports ev_out_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports ev_out_ready]
 set_output_delay {*}$core_clock -max 200 [get_ports {ev_out_valid ev_out_data[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {ev_out_valid ev_out_data[*]}]
 set_output_delay {*}$core_clock -max 400 [get_ports ev_in_ready]

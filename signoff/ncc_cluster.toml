@@ -1,5 +1,5 @@
 # Neuron core cluster: the spine, flat, and eight copies of the hardened core
-include = "signoff/ncc_cluster.limits.toml"
+include = ["signoff/ncc_cluster.limits.toml", "signoff/ncc_cluster_bumps.toml"]
 design = "designs/ncc_cluster.json"
 patience = 3
 
@@ -15,6 +15,16 @@ sdc = ["sdc/ncc_cluster.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["sdc/ncc_cluster_shift.sdc"]
+
+# Nothing samples the scan ports while scan_en is 0, so the functional mode
+# only asks them to settle within the cycle.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 # every other port and mode, and the drivers of clocks and resets
 [[timing.port]]

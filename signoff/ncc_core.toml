@@ -18,9 +18,16 @@ sdc = ["sdc/ncc_core_shift.sdc"]
 # Port budgets, derived in the plan under Port budgets. The receiving side of
 # each core-to-core or spine-to-core path carries its hold delay.
 [[timing.port]]
-name = ["ev_in_valid", "ev_in_data", "ev_out_ready"]
+name = ["ev_in_valid", "ev_in_data"]
 modes = ["func"]
 input_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["ev_out_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
