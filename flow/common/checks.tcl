@@ -7,14 +7,27 @@ proc check_failed {message} {
     puts "CHECK FAILED: $message"
 }
 
-# Output ports and register data pins that no constraint times.
+# Output ports and register data pins that no constraint times. The STA
+# also lists a block's pin whose only bound is a set_max_delay from an
+# unclocked port (the cores' reset pins); such a pin has a slack and counts
+# as timed.
 proc check_unconstrained {} {
     with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
     puts $text
     set count 0
+    set timed 0
     foreach line [split $text "\n"] {
-        if {[regexp {(\d+) unconstrained endpoints?} $line -> found]} { incr count $found }
+        if {![regexp {^\s+(\S+)$} $line -> name]} continue
+        set object [get_pins -quiet $name]
+        if {[llength $object] == 0} { set object [get_ports -quiet $name] }
+        set slack [expr {[llength $object] ? [get_property $object slack_max] : ""}]
+        if {[string is double -strict $slack] && abs($slack) < 1e20} {
+            incr timed
+        } else {
+            incr count
+        }
     }
+    if {$timed > 0} { puts "Endpoints listed but timed by a path delay: $timed" }
     if {$count > 0} { check_failed "$count unconstrained endpoints" }
     return $count
 }

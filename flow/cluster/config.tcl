@@ -1,0 +1,119 @@
+# ncc_cluster layout settings, by stage
+
+set repo [file normalize [file join [file dirname [info script]] .. ..]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set design ncc_cluster
+
+# Inputs and results
+set netlist $repo/build/ncc_cluster/synth/ncc_cluster.v
+set sdc_file $repo/sdc/ncc_cluster.sdc
+set results $repo/build/ncc_cluster
+set core_views $repo/build/ncc_core/views
+foreach {name variable} {CLUSTER_NETLIST netlist CLUSTER_SDC sdc_file CLUSTER_RESULTS results CORE_VIEWS core_views} {
+    if {[info exists ::env($name)]} { set $variable $::env($name) }
+}
+set threads 4
+
+proc stage_file {variable default} {
+    if {[info exists ::env($variable)]} { return $::env($variable) }
+    return $default
+}
+
+# Kit and core views
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_masters {}
+set core_master ncc_core
+set core_lef $core_views/ncc_core.lef
+set vts {RVT LVT}
+set setup_corner SS
+set core_lib $core_views/ncc_core_slow.lib
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
+
+# Floorplan
+# The cores' own size comes from their LEF. Every other figure is a target
+# that the floorplan snaps to the row and track grid.
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set spine_width 30.0
+set channel_target 8.0
+set channel_limit 10.0
+set margin_x 1.0
+set margin_y 2.0
+set core_halo 1.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Cores by column and row, row 0 south. The left column is mirrored so that
+# the pin edge of every core faces the spine.
+set core_columns {left MY right R0}
+set core_rows 4
+
+# Vertical tracks of the core's own floorplan (layer offset pitch). A core
+# origin must put these on the cluster's tracks in both orientations.
+set core_vertical_tracks {M1 0.009 0.036 M3 0.009 0.036 M5 0.021 0.048}
+set horizontal_pitch 0.048
+
+# Pins
+set pin_depth 0.256
+set mesh_ns_layer M5
+set mesh_ns_step 3
+set mesh_ew_layer M6
+set mesh_ew_step 2
+set south_layer M7
+set south_step 2
+
+# Spine placement
+# Each core's distributor and merge registers are fenced into a strip of the
+# spine beside that core's event pins; the mesh output registers beside
+# their pins.
+set core_fence_width 6.0
+set core_fence_pad 2.0
+set mesh_fence_depth 6.0
+set mesh_fence_length 20.0
+
+# Power grid
+set rail_width 0.018
+set via_cut_pitch 0.078
+set upper_cut_pitch 0.114
+set straps {
+    M5 0.12  0.072 5.4
+    M6 0.288 2.412 5.4
+    M7 0.544 4.856 10.8
+    M8 1.6   2.4   8.0
+    M9 1.6   2.4   8.0
+}
+
+# Bumps
+# The reference is a measured ASAP7 grid with 1.6 um M8 and M9 straps fed
+# under 16 um pads: power density (W/mm2), pitch of each rail's bumps (um)
+# and static drop (%).
+set bump_pad 16.0
+set bump_power_density 1.0
+set bump_reference {1.6 50.0 1.3}
+set bump_drop_target 1.2
+set bump_point_step 2.0
+
+# Routing
+set signal_layers M1-M7
+set clock_wire_layer M5
+
+# Placement
+set place_density 0.55
+set setup_wns_target -59.0
+
+# Scan
+# Chains 0 to 4 take the spine's clk flops and chain 5 its ring_clk flops;
+# chains 6 to 69 belong to the cores, eight each in core mask order.
+set scan_chains 6
+set scan_chain_limit 800
+set ring_chain 5
+set core_chain_order {u_core_l0 u_core_l1 u_core_l2 u_core_l3 u_core_r0 u_core_r1 u_core_r2 u_core_r3}
+set core_scan_chains 8
+set async_inputs {rst_n ring_rst_n}
+set scan_inverter INVx2_ASAP7_75t_R
+set scan_en_buffer BUFx4_ASAP7_75t_R
+set scan_en_fanout 24

@@ -1,0 +1,108 @@
+# ncc_cluster scan chains: the spine's stitched by location, the cores' passed through
+
+source [file join [file dirname [info script]] config.tcl]
+source $repo/flow/common/views.tcl
+source $repo/flow/common/scan.tcl
+source $repo/flow/common/chains.tcl
+source $repo/flow/common/checks.tcl
+source $repo/flow/common/reports.tcl
+source $repo/flow/cluster/cores.tcl
+set_thread_count $threads
+
+read_views
+read_liberty $core_lib
+read_db [stage_file IN_DB $results/place.odb]
+set unmatched [read_constraints $sdc_file]
+set_wire_values
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Spine flops by clock
+set synchronizers [find_synchronizers $async_inputs]
+set by_domain [dict create]
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} { dict lappend by_domain [clock_domain $inst] $inst }
+}
+dict for {domain flops} $by_domain { puts "Scan flops on $domain: [llength $flops]" }
+foreach domain [dict keys $by_domain] {
+    if {$domain ni {clk ring_clk}} { error "scan flops on unexpected clock $domain" }
+}
+
+# Chain split
+# The ring_clk flops take their own chain. The spine is tall and narrow, so
+# the clk flops are cut into bands of equal count from south to north.
+set chains [dict create $ring_chain [dict get $by_domain ring_clk]]
+set clk_flops [lsort -real -index 1 [lmap flop [dict get $by_domain clk] { list $flop [lindex [location $flop] 1] }]]
+set clk_chains [expr {$scan_chains - 1}]
+set per_chain [expr {int(ceil(double([llength $clk_flops]) / $clk_chains))}]
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    set band [lrange $clk_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    dict set chains $chain [lmap item $band { lindex $item 0 }]
+}
+
+# Spine chains
+set chain_file [open $results/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set flops [dict get $chains $chain]
+    if {[llength $flops] > $scan_chain_limit} {
+        error "chain $chain has [llength $flops] flops, over $scan_chain_limit"
+    }
+    set order [chain_order $flops [port_location "scan_in\[$chain\]"]]
+    stitch_chain $order "scan_in\[$chain\]" "scan_out\[$chain\]"
+    set last [lindex $order end]
+    if {[dict exists $synchronizers [$last getName]]} {
+        error "chain $chain ends on synchronizer stage [$last getName]"
+    }
+    set domain [clock_domain [lindex $order 0]]
+    puts $chain_file "chain $chain $domain [llength $order]"
+    foreach flop $order { puts $chain_file [$flop getName] }
+    puts "Scan chain $chain: [llength $order] flops on $domain"
+}
+close $chain_file
+
+# Core chains
+# The RTL wires each core's scan_in to its ports already, perhaps through
+# repeaters of placement; its scan_out reaches the cluster ports here, in
+# core mask order.
+set chain $scan_chains
+foreach name $core_chain_order {
+    set core [$block findInst $name]
+    for {set bit 0} {$bit < $core_scan_chains} {incr bit} {
+        lassign [source_of [[$core findITerm "scan_in\[$bit\]"] getNet]] kind source
+        if {$kind ne "port" || $source ne "scan_in\[$chain\]"} {
+            error "$name scan_in\[$bit\] is not driven from port scan_in\[$chain\]"
+        }
+        free_output_port "scan_out\[$chain\]"
+        set output [$core findITerm "scan_out\[$bit\]"]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "${name}_scan_out_$bit"]
+            $output connect $net
+        }
+        if {[$net getITermCount] != 1 || [$net getBTermCount] != 0} {
+            error "$name scan_out\[$bit\] already drives other loads"
+        }
+        [$block findBTerm "scan_out\[$chain\]"] connect $net
+        incr chain
+    }
+    puts "Core chains of $name: scan_in and scan_out [expr {$chain - $core_scan_chains}] to [expr {$chain - 1}]"
+}
+
+# scan_en tree
+set scan_en [port_net scan_en]
+puts "scan_en: [unbuffer $scan_en] buffers of placement removed"
+build_scan_en_tree $scan_en $scan_en_buffer $scan_en_fanout
+
+# Placement with the chains
+global_connect
+global_placement -incremental -timing_driven -density $place_density
+detailed_placement
+check_placement
+write_db [stage_file OUT_DB $results/stitch.odb]
+write_def [stage_file OUT_DEF $results/stitch.def]
+write_verilog [stage_file OUT_NETLIST $results/stitch.v]
+
+report_placement $setup_corner $setup_wns_target $results/stitch_paths.rpt
+report_endpoint_groups
+check_core_slots
+run_flow_checks $unmatched
