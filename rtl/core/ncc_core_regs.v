@@ -51,7 +51,7 @@ module ncc_core_regs (
     // counters, cleared by any write
     wire [8:0]  events = {count_tag_miss, count_other, count_read, count_half, count_tick,
                           count_late, count_out, count_in, count_sweep};
-    wire [15:0] counter [1:9];
+    wire [15:0] counter [0:15];
 
     genvar c;
     generate
@@ -68,6 +68,15 @@ module ncc_core_regs (
             assign counter[c] = value;
         end
     endgenerate
+
+    // unused counter addresses read 0
+    assign counter[0] = 16'd0;
+    assign counter[10] = 16'd0;
+    assign counter[11] = 16'd0;
+    assign counter[12] = 16'd0;
+    assign counter[13] = 16'd0;
+    assign counter[14] = 16'd0;
+    assign counter[15] = 16'd0;
 
     // settings
     always @(posedge clk) begin

@@ -64,6 +64,9 @@ module ncc_fanin (
 
     // skid buffer
     reg  [1:0]  skid_count;
+    reg         skid_held;
+    reg  [3:0]  skid_held_lane;
+    reg         skid_held_fields;
     reg  [63:0] skid_data [0:1];
     reg  [1:0]  skid_type [0:1];
     reg  [9:0]  skid_base [0:1];
@@ -196,16 +199,28 @@ module ncc_fanin (
     );
 
     // skid buffer
-    wire skid_empty = (skid_count == 2'd0);
+    // Flags beside the count tell the output multiplexers whether the buffer
+    // holds a word, one for the control, one for the type and base and one for
+    // each 16-bit lane of the word, since a decode of the count would drive all
+    // of them late.
+    wire skid_empty = ~skid_held;
     wire skid_push = ed_valid & ~(entry_take & skid_empty);
     wire skid_pop = entry_take & ~skid_empty;
     wire [1:0] skid_slot = skid_count - {1'b0, skid_pop};
+    wire [1:0] skid_count_next = skid_slot + {1'b0, skid_push};
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             skid_count <= 2'd0;
-        else
-            skid_count <= skid_slot + {1'b0, skid_push};
+            skid_held <= 1'b0;
+            skid_held_lane <= 4'd0;
+            skid_held_fields <= 1'b0;
+        end else begin
+            skid_count <= skid_count_next;
+            skid_held <= (skid_count_next != 2'd0);
+            skid_held_lane <= {4{skid_count_next != 2'd0}};
+            skid_held_fields <= (skid_count_next != 2'd0);
+        end
     end
 
     always @(posedge clk) begin
@@ -227,9 +242,14 @@ module ncc_fanin (
 
     // oldest entry word first
     assign entry_valid = ~skid_empty | ed_valid;
-    assign entry_data = skid_empty ? entry_rdata : skid_data[0];
-    assign entry_type = skid_empty ? ed_type : skid_type[0];
-    assign entry_base = skid_empty ? ed_base : skid_base[0];
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+            assign entry_data[16*lane +: 16] = skid_held_lane[lane] ? skid_data[0][16*lane +: 16] : entry_rdata[16*lane +: 16];
+        end
+    endgenerate
+    assign entry_type = skid_held_fields ? skid_type[0] : ed_type;
+    assign entry_base = skid_held_fields ? skid_base[0] : ed_base;
 
     assign idle = ~dd_valid & ~next_valid & ~walk_valid & ~ed_valid & skid_empty;
 

@@ -70,6 +70,8 @@ module ncc_fanout #(
     // output queue and port register
     reg  [2:0]   queue_count;
     reg  [63:0]  queue [0:3];
+    reg  [1:0]   queue_head;
+    reg  [1:0]   queue_tail;
     reg          out_valid;
     reg          out_response;
     reg  [63:0]  out_data;
@@ -243,24 +245,26 @@ module ncc_fanout #(
 
     assign response_taken = port_load & response_valid;
 
+    // The queue is a ring of four words, so a pop, which comes late from
+    // ev_out_ready, moves only the head and never the stored words.
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             queue_count <= 3'd0;
-        else
+            queue_head <= 2'd0;
+            queue_tail <= 2'd0;
+        end else begin
             queue_count <= queue_popped + {2'b00, entry_pending};
+            if (queue_pop)
+                queue_head <= queue_head + 2'd1;
+            if (entry_pending)
+                queue_tail <= queue_tail + 2'd1;
+        end
     end
 
-    genvar i;
-    generate
-        for (i = 0; i < 4; i = i + 1) begin : g_queue
-            always @(posedge clk) begin
-                if (entry_pending && queue_popped == i)
-                    queue[i] <= packet;
-                else if (queue_pop && i < 3)
-                    queue[i] <= queue[(i + 1) % 4];
-            end
-        end
-    endgenerate
+    always @(posedge clk) begin
+        if (entry_pending)
+            queue[queue_tail] <= packet;
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -277,7 +281,7 @@ module ncc_fanout #(
             if (response_valid)
                 out_data <= response_data;
             else
-                out_data <= queue[0];
+                out_data <= queue[queue_head];
         end
     end
 

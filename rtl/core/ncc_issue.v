@@ -72,12 +72,12 @@ module ncc_issue #(
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_decode
             wire [15:0] item = entry_data[16*i +: 16];
-            wire [9:0]  local_axon = entry_type[0] ? {5'd0, item[4:0]} : 10'd0;
+            wire [9:0]  item_waddr = entry_base + {5'd0, item[4:0]};
             assign new_pending[i] = item[15] & ({1'b0, item[13:11]} < ENGINES);
             assign new_partner[i] = item[14];
             assign new_engine[3*i +: 3] = item[13:11];
             assign new_neuron[6*i +: 6] = item[10:5];
-            assign new_waddr[10*i +: 10] = entry_base + local_axon;
+            assign new_waddr[10*i +: 10] = entry_type[0] ? item_waddr : entry_base;
         end
     endgenerate
 
@@ -92,7 +92,6 @@ module ncc_issue #(
 
     wire [5:0]  round_mask = entry_data[61:56];
     wire [N-1:0] new_mask = round_mask[N-1:0];
-    wire [9:0]  round_local = entry_type[0] ? {4'd0, entry_data[49:44]} : entry_data[43:34];
     wire [5:0]  new_more = entry_type[0] ? 6'd0 : entry_data[49:44];
     wire        new_work = item_type ? |new_pending : |new_mask;
 
@@ -177,6 +176,24 @@ module ncc_issue #(
     assign entry_take = cand_free & entry_valid;
     assign candidate_valid = cand_valid;
 
+    // round address
+    // Every sum is formed before the entry type and the grants are known. The
+    // choice between the first and the following address follows from the
+    // candidate's mode alone, because a candidate with rounds left cannot
+    // drain, and the grants only enable the register. In item mode the
+    // register is free, so it may load either sum there.
+    wire [9:0] round_entry = entry_base + entry_data[43:34];
+    wire [9:0] round_channel = entry_base + {4'd0, entry_data[49:44]};
+    wire [9:0] round_first = entry_type[0] ? round_channel : round_entry;
+    wire [9:0] round_following = cand_round_waddr + 10'd1;
+    wire       round_stepping = cand_valid & ~cand_items & ~last_round;
+    wire       round_load = entry_take | (cand_valid & round_over & ~last_round);
+
+    always @(posedge clk) begin
+        if (round_load)
+            cand_round_waddr <= round_stepping ? round_following : round_first;
+    end
+
     always @(posedge clk) begin
         if (!rst_n)
             cand_valid <= 1'b0;
@@ -199,7 +216,6 @@ module ncc_issue #(
             cand_round <= new_mask;
             cand_round_partner <= entry_data[63];
             cand_round_neuron <= entry_data[55:50];
-            cand_round_waddr <= entry_base + round_local;
             cand_more <= new_more;
         end else if (cand_valid) begin
             cand_pending <= pending_left;
@@ -207,7 +223,6 @@ module ncc_issue #(
                 cand_mask <= cand_round;
                 cand_more <= cand_more - 6'd1;
                 cand_round_neuron <= cand_round_neuron + 6'd1;
-                cand_round_waddr <= cand_round_waddr + 10'd1;
             end else begin
                 cand_mask <= mask_left;
             end

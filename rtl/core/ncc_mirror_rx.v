@@ -3,6 +3,9 @@
 // Words are taken off the queue in order: a current word is issued to its
 // engine in the cycle it reaches the head, and the partner's marker is taken
 // and sets a hold that keeps the rest queued until our own sweep has ended.
+// The head word and a flag that the queue holds a word are kept in registers
+// of their own, so the issue logic starts from flops and not from the queue's
+// read multiplexer or a decode of the count.
 
 module ncc_mirror_rx (
     input         clk,
@@ -31,9 +34,12 @@ module ncc_mirror_rx (
     reg         hold;
     reg         link_up;
     reg  [3:0]  taken;
+    reg  [31:0] head_word;
+    reg         held;
 
-    wire [31:0] head_word = queue[head];
-    wire        take = ~hold & (count != 4'd0);
+    wire        take = ~hold & held;
+    wire [3:0]  count_next = count + {3'd0, in_valid} - {3'd0, take};
+    wire [2:0]  head_next = take ? head + 3'd1 : head;
     wire        marker = head_word[31];
 
     assign word_valid = take & ~marker;
@@ -63,6 +69,14 @@ module ncc_mirror_rx (
             queue[tail] <= in_data;
     end
 
+    // head word, bypassed when the word arriving lands on the next head
+    always @(posedge clk) begin
+        if (in_valid && tail == head_next)
+            head_word <= in_data;
+        else
+            head_word <= queue[head_next];
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             head <= 3'd0;
@@ -70,14 +84,15 @@ module ncc_mirror_rx (
             count <= 4'd0;
             taken <= 4'd0;
             hold <= 1'b0;
+            held <= 1'b0;
         end else begin
             if (in_valid)
                 tail <= tail + 3'd1;
-            if (take) begin
-                head <= head + 3'd1;
+            head <= head_next;
+            if (take)
                 taken <= taken + 4'd1;
-            end
-            count <= count + {3'd0, in_valid} - {3'd0, take};
+            count <= count_next;
+            held <= (count_next != 4'd0);
             if (take && marker)
                 hold <= 1'b1;
             else if (release_hold)

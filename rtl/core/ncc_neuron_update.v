@@ -3,7 +3,8 @@
 // The first stage scales the current and forms both leaks, the second adds
 // them up, compares with the threshold and picks the new state by model. The
 // caller registers the result. Both candidate thresholds are formed before the
-// fire decision is known, so the decision only drives a multiplexer.
+// fire decision is known, so the decision only drives a multiplexer, and the
+// decision itself is the sign of one sum.
 
 module ncc_neuron_update (
     input         clk,
@@ -47,6 +48,10 @@ module ncc_neuron_update (
     wire signed [16:0] th_excess = {threshold[15], threshold} - {th_base[15], th_base};
     wire signed [16:0] th_leak = (th_leak_shift == 4'd0) ? 17'sd0 : (th_excess >>> th_leak_shift);
 
+    // terms of the fire decision that need no leak
+    wire signed [16:0] margin_base = {potential[15], potential} - {threshold[15], threshold};
+    wire               th_least = (threshold == 16'h8000);
+
     reg         s2_valid;
     reg  [5:0]  s2_neuron;
     reg  [15:0] s2_potential;
@@ -58,6 +63,8 @@ module ncc_neuron_update (
     reg  [1:0]  s2_model;
     reg  [15:0] s2_vreset;
     reg  [15:0] s2_th_inc;
+    reg  [16:0] s2_margin_base;
+    reg         s2_th_least;
     reg  [1:0]  s2_group;
     reg  [4:0]  s2_low;
 
@@ -80,6 +87,8 @@ module ncc_neuron_update (
             s2_model <= model;
             s2_vreset <= group_vreset[16*group +: 16];
             s2_th_inc <= group_th_inc[16*group +: 16];
+            s2_margin_base <= margin_base;
+            s2_th_least <= th_least;
             s2_group <= group;
             s2_low <= in_word[4:0];
         end
@@ -93,18 +102,22 @@ module ncc_neuron_update (
                               : (v_sum < -18'sd32768) ? -16'sd32768
                               : v_sum[15:0];
 
-    wire signed [18:0] th_kept = $signed({{3{s2_threshold[15]}}, s2_threshold})
-                               - $signed({{2{s2_th_leak[16]}}, s2_th_leak});
-    wire signed [18:0] th_raised = th_kept + $signed({{3{s2_th_inc[15]}}, s2_th_inc});
-    wire signed [15:0] th_low = (th_kept > 19'sd32767) ? 16'sd32767
-                              : (th_kept < -19'sd32768) ? -16'sd32768
-                              : th_kept[15:0];
-    wire signed [15:0] th_high = (th_raised > 19'sd32767) ? 16'sd32767
-                               : (th_raised < -19'sd32768) ? -16'sd32768
-                               : th_raised[15:0];
+    // thresholds
+    // The leak moves the threshold towards its base and never past it, so the
+    // kept threshold always fits in 16 bits and only the raised one saturates.
+    wire [15:0] th_low = s2_threshold - s2_th_leak[15:0];
+    wire [16:0] th_raised = {s2_threshold[15], s2_threshold} - s2_th_leak + {s2_th_inc[15], s2_th_inc};
+    wire [15:0] th_high = (th_raised[16] == th_raised[15]) ? th_raised[15:0] : {th_raised[16], {15{~th_raised[16]}}};
+
+    // fire decision
+    // The potential is compared before it saturates. Below the range it can
+    // only reach the least threshold, which always fires.
+    wire below = ($signed({{2{s2_margin_base[16]}}, s2_margin_base})
+                - $signed({{3{s2_leak[15]}}, s2_leak})
+                + $signed({{3{s2_current_in[15]}}, s2_current_in})) < 19'sd0;
 
     wire spiking = ~s2_model[1];
-    wire fired = spiking & (v_next >= $signed(s2_threshold));
+    wire fired = spiking & (~below | s2_th_least);
     wire off = (s2_model == 2'd3);
 
     wire [15:0] potential_new = off ? s2_potential : (fired ? s2_vreset : v_next);

@@ -97,7 +97,6 @@ module ncc_sched (
         if (!rst_n) begin
             state <= INTEGRATE;
             step_count <= 2'd0;
-            neuron <= 6'd0;
         end else begin
             case (state)
                 INTEGRATE: begin
@@ -115,10 +114,8 @@ module ncc_sched (
                 WAIT: begin
                     if (sweep_ready)
                         state <= SWEEP;
-                    neuron <= 6'd0;
                 end
                 SWEEP: begin
-                    neuron <= neuron + 6'd1;
                     if (last_neuron)
                         state <= SWEEP_DRAIN;
                 end
@@ -133,6 +130,14 @@ module ncc_sched (
                 end
             endcase
         end
+    end
+
+    // sweep counter
+    // The count wraps to 0 on the sweep's last neuron and is 0 in every other
+    // state, so it is written without a hold and leaves the equivalence
+    // reference free of don't-care values.
+    always @(posedge clk) begin
+        neuron <= (rst_n && sweep_issue) ? neuron + 6'd1 : 6'd0;
     end
 
     assign step = step_count;

@@ -69,6 +69,8 @@ module ncc_table_port #(
     reg  [7:0]  pending_addr;
     reg  [31:0] pending_data;
 
+    reg  [63:0] wdata;
+
     reg         resp_valid;
     reg  [63:0] resp_data;
 
@@ -110,7 +112,7 @@ module ncc_table_port #(
     assign access_write = ~op_read;
     assign access_select = op_select[0];
     assign access_addr = op_addr;
-    assign access_wdata = narrow ? {32'd0, op_data} : {op_data, pending_data};
+    assign access_wdata = wdata;
 
     assign engine_kind = {1'b1, state_table, op_read};
     assign engine_index = engine_number[2:0];
@@ -156,14 +158,17 @@ module ncc_table_port #(
         end
     end
 
+    // write data
+    // The word is registered in the check cycle and stays put until the access
+    // has ended, because every engine's state-write path and both tables read it.
+    always @(posedge clk) begin
+        if (checking)
+            wdata <= narrow ? {32'd0, op_data} : {op_data, pending_data};
+    end
+
     // pending half
     always @(posedge clk) begin
-        if (!rst_n)
-            pending <= 1'b0;
-        else if (write_low)
-            pending <= 1'b1;
-        else if (write_high && pair)
-            pending <= 1'b0;
+        pending <= rst_n & (write_low | (pending & ~(write_high & pair)));
     end
 
     always @(posedge clk) begin
