@@ -263,7 +263,8 @@ modulo the table's depth (upper bits are ignored).
      - 64 x 64
 
 A select that names no table of this core (4 + e or 10 + e with e >= N) is
-dropped and counted in ``ERR_OTHER``; a read of it is answered with data 0.
+counted in ``ERR_OTHER``. A write to it changes nothing, and a read of it is
+answered with data 0.
 
 Writes
   A 32-bit table is written by one packet with half 0. A packet with half 1
@@ -486,7 +487,9 @@ Integrate
   with d = 0 are expanded and accumulated. Spikes with d = 2 or d = 3 (step
   p + 2 or p - 1) are dropped and counted in ``ERR_LATE``. Ticks with d = 2 or
   d = 3 are ignored and counted in ``ERR_TICK``. Table packets are performed
-  in order whatever their phase.
+  in order whatever their phase. A spike that expands to nothing (a tag miss
+  or a count of 0) may be taken while an earlier spike is still expanding,
+  since nothing it does can be seen.
 
 End of step p
   The core ends step p at the first of:
@@ -496,7 +499,10 @@ End of step p
      processed in step p + 1);
   3. the partner's marker for p has been received and no spike with d = 0 is
      in the input register or anywhere in the input queue. Table packets in
-     the queue ahead of such a spike are processed first.
+     the queue ahead of such a spike are processed first. The core's own tick
+     for p, if it comes later, then has d = 3 and is counted in ``ERR_TICK``,
+     so ``ERR_TICK`` counts every tick that arrives after its step has
+     ended, for whatever reason.
 
   On ending the step the core stops taking packets, drains its integrate
   pipeline, and sends its own phase marker for p on the mirror link after its
@@ -698,7 +704,11 @@ Region multicast (type 1), tick (type 3) and broadcast (type 2)
      * - from north (travelling south)
        - south if y_lo < y; local if y_lo <= y <= y_hi
 
-  Copies never turn from Y back to X, so routes cannot form a cycle.
+  Copies never turn from Y back to X, so routes cannot form a cycle. A
+  packet for which the table gives no copy at all (a rectangle that lies
+  wholly behind it) is dropped in the router without a count. Unicast
+  routes depend only on the packet, so a unicast whose destination lies
+  behind it leaves by the side it came in.
 
 Several outputs
   A packet that needs several outputs leaves its input buffer when every copy
@@ -756,7 +766,9 @@ write or read with hop count above 0 is sent on with the hop count less one.
 Acknowledges and responses are sent on unchanged. Every frame therefore leaves
 at ``ring_out``, in the order it entered. A node holds ``ring_in_ready`` low
 in its own reset, while its crossing is busy and while its clk domain is in
-reset. Bytes count from 0 at the end of a ring reset, so the host starts every
+reset (within three ``ring_clk`` cycles of the clk domain's internal reset).
+A frame that a node held when a ring reset came is lost and never appears at
+``ring_out``. Bytes count from 0 at the end of a ring reset, so the host starts every
 frame on a four-byte boundary.
 
 Registers are 16 bits. Counters wrap, and a write of any value clears them.
