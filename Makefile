@@ -13,7 +13,7 @@ CLUSTER := $(BUILD)/ncc_cluster
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: tools-present all floorplan-cluster place-cluster stitch-cluster bumps-cluster check-cluster-floorplan synth-core synth-cluster floorplan-core place-core stitch-core \
+.PHONY: tools-present views-core all floorplan-cluster place-cluster stitch-cluster bumps-cluster check-cluster-floorplan synth-core synth-cluster floorplan-core place-core stitch-core \
         equiv-synth equiv-core check-floorplan check-slvt \
         design-core design-cluster early-core early-cluster \
         signoff-design signoff-early signoff test clean FORCE
@@ -59,6 +59,7 @@ synth-cluster: $(CLUSTER_NETLIST)
 # core layout, one script a stage
 # Every stage reads the netlist and constraints and the database of the
 # stage before it, and writes its own database and DEF.
+CORE_VIEWS := $(CORE)/views
 CORE_LAYOUT := CORE_NETLIST=$(CORE_NETLIST) CORE_SDC=$(CORE_SDC) CORE_RESULTS=$(CORE)
 LAYOUT_SETTINGS := $(wildcard flow/core/config.tcl flow/common/*.tcl)
 
@@ -79,8 +80,27 @@ $(eval $(call core_stage,scan_swap,$(CORE)/pdn.odb))
 $(eval $(call core_stage,place,$(CORE)/scan_swap.odb))
 $(eval $(call core_stage,stitch,$(CORE)/place.odb))
 
+# core views for the cluster, one corner a session
+# $(call core_view,CORNER,ROLE[,NAME=VALUE])
+define core_view
+$(CORE_VIEWS)/ncc_core_$(2).sha256: $(CORE)/stitch.odb FORCE
+	$$(call checksum,$$@,$(CORE)/stitch.odb $(CORE_SDC) flow/core/abstract.tcl $(LAYOUT_SETTINGS),$$(TOOL_VERSIONS))
+
+$(CORE_VIEWS)/ncc_core_$(2).lib: $(CORE_VIEWS)/ncc_core_$(2).sha256
+	@mkdir -p $(CORE)/logs
+	$(CORE_LAYOUT) IN_DB=$(CORE)/stitch.odb VIEW_CORNER=$(1) OUT_LIB=$$@ $(3) \
+	$$(call layout,flow/core/abstract.tcl,$(CORE)/logs/views_$(2).log)
+endef
+
+$(eval $(call core_view,SS,slow,OUT_LEF=$(CORE_VIEWS)/ncc_core.lef))
+$(eval $(call core_view,TT,typical))
+$(eval $(call core_view,FF,fast))
+
+$(CORE_VIEWS)/ncc_core.lef: $(CORE_VIEWS)/ncc_core_slow.lib
+
+views-core: $(CORE_VIEWS)/ncc_core.lef $(CORE_VIEWS)/ncc_core_slow.lib $(CORE_VIEWS)/ncc_core_typical.lib $(CORE_VIEWS)/ncc_core_fast.lib
+
 # cluster layout, on the core's abstract and timing views
-CORE_VIEWS := $(CORE)/views
 CLUSTER_LAYOUT := CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_RESULTS=$(CLUSTER) CORE_VIEWS=$(CORE_VIEWS)
 CLUSTER_SETTINGS := $(wildcard flow/cluster/config.tcl flow/cluster/cores.tcl flow/common/*.tcl)
 

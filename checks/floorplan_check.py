@@ -126,6 +126,7 @@ def parse_section(design, section, body):
                 "use": use.group(1) if use else "SIGNAL",
                 "direction": way.group(1) if way else "INPUT",
                 "layer": layer.group(1) if layer else None,
+                "layers": set(re.findall(r"\+ LAYER (\S+)", statement)),
                 "box": tuple(int(value) for value in layer.groups()[1:]) if layer else None,
                 "at": (int(place.group(1)), int(place.group(2))) if place else None,
             }
@@ -325,7 +326,7 @@ def check(def_path, routed):
     else:
         result.passed("signal and supply wires on M1-M5 only")
     supply_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] in ("POWER", "GROUND")}
-    off_strap = sorted(name for name, pin in supply_pins.items() if pin["layer"] != settings["strap_layer"])
+    off_strap = sorted(name for name, pin in supply_pins.items() if pin["layers"] != {settings["strap_layer"]})
     if not supply_pins or off_strap:
         result.fail("supply pins missing or off %s: %s" % (settings["strap_layer"], ", ".join(off_strap)))
     else:

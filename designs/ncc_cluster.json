@@ -1,17 +1,45 @@
 {
   "top": "ncc_cluster",
-  "files": ["rtl/common/*.v", "rtl/mem/*.v", "rtl/core/*.v", "rtl/spine/*.v", "rtl/ncc_cluster.v"],
+  "files": [
+    "rtl/common/*.v",
+    "rtl/mem/*.v",
+    "rtl/core/*.v",
+    "rtl/spine/*.v",
+    "rtl/ncc_cluster.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ncc_cluster_tb",
-    "files": ["tb/model/ncc_core_model.sv", "tb/model/ncc_cluster_model.sv", "tb/ncc_cluster_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/model/ncc_core_model.sv",
+      "tb/model/ncc_cluster_model.sv",
+      "tb/ncc_cluster_tb.sv"
+    ],
+    "inc": [],
     "data": [],
     "seconds": 35,
     "plusargs": [
@@ -24,14 +52,32 @@
       "+test=ring_reset",
       "+test=tick",
       "+test=reset",
-      "+test=stalls +seed=1"
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/model/ncc_cluster_model.sv",
-  "macros": ["ncc_core", "fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "ncc_core",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["sdc/ncc_cluster.sdc"]},
-  "goal": {"figure": "accumulates_per_engine_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "sdc/ncc_cluster.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "accumulates_per_engine_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -262,14 +262,21 @@ Core outline
 ~~~~~~~~~~~~
 
 Utilization is counted on the routed core, so the outline is sized from the
-routed cell area. The first estimate of the synthesized cell area was about
-3,700 um2. Scan, the clock tree, hold and timing repair add 15 to 30%, giving
-4,250 to 4,800 um2 of routed cells. With 5,511 um2 of SRAM the core at 56%
-needs 17,400 to 18,400 um2. The first outline is 165 um across (away from the
-spine) by 110 um tall, 18,150 um2, which reads 56% at a routed cell area of
-4,650 um2 (26% over synthesis). The height leaves a band of 26 um between two
-stacked 42 um SRAMs for the east-west wires, which the SRAMs block on M1 to
-M4. The first routed run sets the outline that is then frozen.
+routed cell area. The first outline, 165 x 110 um, was sized from about
+3,700 um2 of planned logic; with the design as written, synthesis gives about
+2,400 um2 with four engines, and that outline placed at 46.5%. The placed
+core holds about 3,000 um2 of cells with the scan flops, the ``scan_en``
+tree, the taps and the end caps. The clock tree adds about 50 um2 and hold
+repair about 220 um2, two cells at each of the 1,095 SRAM inputs, and setup
+repair about 5%, so the routed core should hold about 3,420 um2 of cells.
+With 5,511 um2 of SRAM the core at 56% needs 15,950 um2. The outline is
+144.99 um across (2,685 sites) by 110.16 um tall, 15,972 um2, and reads 56% at
+3,433 um2 of routed cells. The site count is odd so that a mirrored copy with
+its origin on the 36 nm grid stays on the M1 and M3 tracks. The height leaves
+a band of 26 um between two stacked 42 um SRAMs for the east-west wires,
+which the SRAMs block on M1 to M4. The interface strip along the pins is
+12 um wide, the table channels 13 um and the engine channels 22.3 um. The
+first routed run sets the outline that is then frozen.
 
 All signal pins and the clock tap sit on the spine-facing edge, which is west
 in the abstract, with ``clk`` at the midpoint of that edge. Pins are grouped
@@ -289,15 +296,15 @@ and south edges and never face the core boundary or another SRAM's back.
 Cluster outline
 ~~~~~~~~~~~~~~~
 
-The cores are 110 um tall and 8 um apart in a column, so the column is
-4 x 110 + 3 x 8 = 464 um, and the cluster is 468 um tall with 2 um margins.
-Two 165 um cores and a 30 um spine make 360 um, and the cluster is 362 um
-wide. The right column is placed R0 and the left column MY, so the
-spine-facing edge of every core faces the spine and one abstract serves both
-sides. Core origins sit on a grid that keeps the rows and the M2 and M4
-tracks aligned in both orientations (a multiple of the row height, 0.27 um,
-vertically and of the M1 and M3 pitch, 0.036 um, horizontally). The channels
-between cores are 8 um, within the 10 um limit.
+The cores are 111.24 um tall with their margins. Rows step by 118.8 um, a
+multiple of the 2.16 um grid that keeps rows and M4 tracks aligned, so the
+channel between cores in a column is 7.56 um, the step nearest 8 um that
+stays within the 10 um limit. The four rows make the cluster 471.96 um tall.
+Two 144.99 um cores and a 29.862 um spine, the width nearest 30 um that keeps
+sites and the M1, M3 and M5 tracks aligned in both orientations, make the
+cluster 322.434 um wide with its margins. The right column is placed R0 and
+the left column MY, so the spine-facing edge of every core faces the spine
+and one abstract serves both sides.
 
 The router sits at the spine's middle, and the distributor and merge
 registers of each row sit beside that row's pins. The N and S mesh pins are

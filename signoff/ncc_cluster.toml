@@ -81,3 +81,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the spine chains are stitched after global placement and the cores come with theirs, and the RTL ties scan_out low"
+
+# activity for power: the workload run's integrate window
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

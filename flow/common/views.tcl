@@ -1,7 +1,8 @@
 # Kit views, constraints and wire values shared by the layout stages
 
-proc read_views {} {
+proc read_views {{corner ""}} {
     global platform tech_lef cell_lefs macro_masters vts setup_corner
+    if {$corner eq ""} { set corner $setup_corner }
 
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
@@ -11,9 +12,9 @@ proc read_views {} {
     set lib_dir $platform/lib/NLDM
     foreach vt $vts {
         foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${setup_corner}_nldm_*.lib*] 0]
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
         }
-        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${setup_corner}_nldm_*.lib] 0]
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]] 0]
     }
     foreach master $macro_masters { read_liberty $lib_dir/$master.lib }
 }

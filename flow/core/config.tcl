@@ -31,14 +31,15 @@ set setup_corner SS
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 
 # Outline
-# The core is 3055 sites by 408 rows. Its height is a multiple of 2.16 um, the
+# The core is 2685 sites by 408 rows. Its height is a multiple of 2.16 um, the
 # common period of rows and M4 tracks, so SRAMs flush north and flush south
-# both have their pins on M4 tracks. An odd site count puts the M1 and M3
-# tracks symmetric about the centre line, so the mirrored column lands on the
-# same tracks. Two rows of margin to the north and south keep the outer rails
-# and their vias inside the die.
+# both have their pins on M4 tracks. An odd site count makes the width an odd
+# multiple of 18 nm, which puts the M1 and M3 tracks symmetric about the
+# centre line: a mirrored copy whose origin is on the 36 nm grid then lands on
+# the same tracks. Two rows of margin to the north and south keep the outer
+# rails and their vias inside the die.
 set site asap7sc7p5t
-set core_width 164.970
+set core_width 144.990
 set core_height 110.160
 set core_margin 0.540
 set die_width $core_width
@@ -46,8 +47,8 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 set utilization_target 0.56
 
 # Floorplan
-set interface_width 24.0
-set table_channel 16.0
+set interface_width 12.0
+set table_channel 13.0
 set macro_halo 1.0
 set min_pin_channel 10.0
 set tap_cell TAPCELL_ASAP7_75t_R

@@ -22,16 +22,18 @@ initialize_floorplan -site $site \
 
 # Tracks
 # M4 starts at 24 nm, which puts the SRAM pins of both rows on track. M5
-# starts at 21 nm so that its tracks are symmetric about the centre line.
+# starts at half the width's remainder on its pitch, which makes its tracks
+# symmetric about the centre line as well.
 set track_pitch 0.048
 set track_offset [expr {fmod(0.012 + $core_margin, $track_pitch)}]
+set m5_offset [expr {(round($die_width * 1000) % round($track_pitch * 1000)) / 2 / 1000.0}]
 make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
 foreach offset {0.0 0.045 0.081 0.117 0.153 0.189 0.225} {
     make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
 }
 make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
 make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset $track_offset -y_pitch $track_pitch
-make_tracks M5 -x_offset 0.021 -x_pitch $track_pitch -y_offset $track_offset -y_pitch $track_pitch
+make_tracks M5 -x_offset $m5_offset -x_pitch $track_pitch -y_offset $track_offset -y_pitch $track_pitch
 set_routing_layers -signal $signal_layers
 
 # Pins

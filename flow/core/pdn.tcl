@@ -32,6 +32,26 @@ add_pdn_connect -grid sram -layers [list M4 $strap_layer] -cut_pitch $via_cut_pi
 
 pdngen -failed_via_report $results/pdn_failed_vias.rpt
 
+# Supply pins
+# pdngen also makes pins of the M1 and M2 rail ends on the west and east
+# edges. We keep only the M5 straps as pins, so that the abstract offers the
+# cluster no supply pin among the signal pins.
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne $strap_layer} continue
+            lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach box $boxes { odb::dbBox_create $pin {*}$box }
+        $pin setPlacementStatus FIRM
+    }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -137,7 +137,8 @@ close $chain_file
 # scan_en tree
 # Loads are split in halves, across the longer side, until a group fits one
 # buffer; each buffer stands at the middle of its loads, and the buffers are
-# grouped the same way up to the port.
+# grouped the same way up to the port. Buffers and nets take different names,
+# since a Verilog reader refuses a cell named like a wire.
 proc split_groups {items limit} {
     if {[llength $items] <= $limit} { return [list $items] }
     set xs [lmap item $items { lindex $item 1 }]
@@ -189,9 +190,8 @@ while {[llength $loads] > $scan_en_fanout} {
     set drivers {}
     set index 0
     foreach group [split_groups $loads $scan_en_fanout] {
-        set name "scan_en_tree_${level}_$index"
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        set buffer [odb::dbInst_create $block $buffer_master "scan_en_buf_${level}_$index"]
+        set net [odb::dbNet_create $block "scan_en_net_${level}_$index"]
         [$buffer findITerm Y] connect $net
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]

@@ -3,9 +3,9 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN ncc_core ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 164970 111240 ) ;
-ROW ROW_0 asap7sc7p5t 0 540 FS DO 3055 BY 1 STEP 54 0 ;
-ROW ROW_407 asap7sc7p5t 0 110430 N DO 3055 BY 1 STEP 54 0 ;
+DIEAREA ( 0 0 ) ( 144990 111240 ) ;
+ROW ROW_0 asap7sc7p5t 0 540 FS DO 2685 BY 1 STEP 54 0 ;
+ROW ROW_407 asap7sc7p5t 0 110430 N DO 2685 BY 1 STEP 54 0 ;
 COMPONENTS 6 ;
     - u_fanin.u_entry.u_macro fakeram_256x64 + FIXED ( 48438 68700 ) FS ;
     - u_fanout.u_entry.u_macro fakeram_256x64 + FIXED ( 48438 30000 ) N ;
@@ -24,7 +24,7 @@ PINS 9 ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER M4 ( -96 -12 ) ( 96 12 ) + FIXED ( 96 10424 ) N ;
     - ev_out_valid + NET ev_out_valid + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M4 ( -96 -12 ) ( 96 12 ) + FIXED ( 164874 60024 ) N ;
+      + PORT + LAYER M4 ( -96 -12 ) ( 96 12 ) + FIXED ( 144894 60024 ) N ;
     - mir_tx_data[0] + NET mir_tx_data[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER M4 ( -96 -12 ) ( 96 12 ) + FIXED ( 96 57024 ) N ;
     - mir_rx_data[0] + NET mir_rx_data[0] + DIRECTION INPUT + USE SIGNAL
@@ -37,7 +37,7 @@ END PINS
 SPECIALNETS 1 ;
     - VDD ( * VDD ) + USE POWER
       + ROUTED M5 120 + SHAPE STRIPE ( 1200 0 ) ( 1200 111240 )
-      NEW M6 288 + SHAPE STRIPE ( 0 3000 ) ( 164970 3000 ) ;
+      NEW M6 288 + SHAPE STRIPE ( 0 3000 ) ( 144990 3000 ) ;
 END SPECIALNETS
 NETS 5 ;
     - clk ( PIN clk ) ( core_flop CLK ) + USE SIGNAL ;
