@@ -664,9 +664,12 @@ Cluster ports (ncc_cluster)
        scan is inserted
 
 Mesh ports are registered on both sides. A valid/ready transfer happens in a
-cycle with both high. Ready comes from a flop, and the input register with the
-four-entry buffer absorbs the cycle it takes ready to fall. Ports hold ready
-and valid low in reset.
+cycle with both high. An incoming packet is written straight into an entry of
+the four-entry input buffer. Ready comes from a flop, and the buffer keeps one
+entry free for the cycle it takes ready to fall. Each mesh output is a
+register beside its pins with a spare entry behind it, so the router's
+arbitration never waits on the neighbour's ready. Ports hold ready and valid
+low in reset.
 
 Router
 ------
@@ -861,7 +864,8 @@ returns 0.
    * - 0x00
      - STATUS
      - RO
-     - [0] idle: router buffers, mesh registers, distributor and merge empty
+     - [0] idle: router buffers, mesh registers, distributor and merge empty,
+       all sampled on one clock edge at most two cycles before the read
    * - 0x01
      - COORD
      - RW

@@ -77,6 +77,21 @@ module ncc_distributor (
     endgenerate
 
     assign ev_in_valid = core_valid;
-    assign empty = ~centre_valid & ~(|core_valid);
+
+    // idle terms, the centre and one for each row's pair
+    reg       centre_idle;
+    reg [3:0] row_idle;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            centre_idle <= 1'b1;
+            row_idle <= 4'hF;
+        end else begin
+            centre_idle <= ~centre_valid;
+            row_idle <= ~(core_valid[3:0] | core_valid[7:4]);
+        end
+    end
+
+    assign empty = centre_idle & (&row_idle);
 
 endmodule

@@ -144,6 +144,20 @@ module ncc_merge (
     assign out_valid = |half_valid;
     assign out_data = final_grant[0] ? half_data[0] : half_data[1];
 
-    assign empty = ~(|core_valid) & ~(|row_valid) & ~(|half_valid);
+    // idle terms, one for each row with its pair of cores, and the halves
+    reg [3:0] row_idle;
+    reg       half_idle;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            row_idle <= 4'hF;
+            half_idle <= 1'b1;
+        end else begin
+            row_idle <= ~(core_valid[3:0] | core_valid[7:4] | row_valid);
+            half_idle <= ~(|half_valid);
+        end
+    end
+
+    assign empty = (&row_idle) & half_idle;
 
 endmodule

@@ -2,10 +2,11 @@
 //
 // Each input port decodes its packet's outputs on the way into its buffer.
 // Every output runs a round-robin arbiter over the five buffer heads and
-// takes the winner when its output register is free, so each copy of a
-// multicast packet goes as soon as its own output allows. The mesh output
-// registers drive the ports directly. The local output feeds the
-// distributor's centre register, which holds the data.
+// takes the winner when its output has room, so each copy of a multicast
+// packet goes as soon as its own output allows. Each mesh output has two
+// entries beside its pins and reports room from a flop, so the port's ready
+// stays out of the arbitration. The local output feeds the distributor's
+// centre register, which holds the data.
 
 module ncc_router (
     input         clk,
@@ -58,6 +59,7 @@ module ncc_router (
     wire [4:0]  request [0:4];
     wire [63:0] head [0:4];
     wire [4:0]  port_empty;
+    wire [3:0]  output_empty;
 
     // per output: grant over the five inputs
     wire [4:0]  grant [0:4];
@@ -162,7 +164,7 @@ module ncc_router (
         end
     endgenerate
 
-    // mesh output registers
+    // mesh outputs
     ncc_mesh_out u_out_north (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -171,7 +173,8 @@ module ncc_router (
         .free      (output_free[NORTH]),
         .out_valid (north_out_valid),
         .out_data  (north_out_data),
-        .out_ready (north_out_ready)
+        .out_ready (north_out_ready),
+        .empty     (output_empty[NORTH])
     );
 
     ncc_mesh_out u_out_south (
@@ -182,7 +185,8 @@ module ncc_router (
         .free      (output_free[SOUTH]),
         .out_valid (south_out_valid),
         .out_data  (south_out_data),
-        .out_ready (south_out_ready)
+        .out_ready (south_out_ready),
+        .empty     (output_empty[SOUTH])
     );
 
     ncc_mesh_out u_out_east (
@@ -193,7 +197,8 @@ module ncc_router (
         .free      (output_free[EAST]),
         .out_valid (east_out_valid),
         .out_data  (east_out_data),
-        .out_ready (east_out_ready)
+        .out_ready (east_out_ready),
+        .empty     (output_empty[EAST])
     );
 
     ncc_mesh_out u_out_west (
@@ -204,7 +209,8 @@ module ncc_router (
         .free      (output_free[WEST]),
         .out_valid (west_out_valid),
         .out_data  (west_out_data),
-        .out_ready (west_out_ready)
+        .out_ready (west_out_ready),
+        .empty     (output_empty[WEST])
     );
 
     assign output_free[LOCAL] = local_free;
@@ -212,6 +218,7 @@ module ncc_router (
     assign local_load = load[LOCAL];
     assign local_data = selected[LOCAL];
 
-    assign empty = (&port_empty) & ~north_out_valid & ~south_out_valid & ~east_out_valid & ~west_out_valid;
+    // idle terms, each from a flop
+    assign empty = (&port_empty) & (&output_empty);
 
 endmodule

@@ -1,11 +1,11 @@
-// Router input port: input register, route decode and four-entry buffer
+// Router input port: four-entry buffer and route decode
 //
-// The input register takes a packet, decodes the outputs it needs from the
-// type, the destination and the side it came in on, and passes both into the
-// buffer. The head of the buffer requests every output that it still needs,
-// and leaves when the last of its copies has been granted. in_ready comes from
-// a flop and stays high only while the input register and buffer can still take
-// a packet sent in the cycle after it falls.
+// A packet from the port lands straight in a buffer entry, and in the next
+// cycle its outputs are decoded from the type, the destination and the side
+// it came in on. The head of the buffer requests every output that it still
+// needs, and leaves when the last of its copies has been granted. in_ready
+// comes from a flop and stays high only while the buffer can still take a
+// packet sent in the cycle after it falls.
 
 module ncc_router_port #(
     parameter SIDE = 4
@@ -31,7 +31,7 @@ module ncc_router_port #(
 
     reg         ready;
     reg         held;
-    reg  [63:0] packet;
+    reg         idle;
     reg  [63:0] buffer_data [0:3];
     reg  [4:0]  buffer_route [0:3];
     reg  [2:0]  count;
@@ -45,14 +45,15 @@ module ncc_router_port #(
     wire [2:0] mesh_x = coord[8:6];
     wire [2:0] mesh_y = coord[11:9];
 
-    // header fields
-    wire [2:0] kind = packet[63:61];
+    // header fields of the entry written in the last cycle
+    wire [1:0] fresh_pointer = write_pointer - 2'd1;
+    wire [2:0] kind = buffer_data[fresh_pointer][63:61];
     wire       broadcast = (kind == 3'd2);
     wire       unicast = (kind == 3'd0) | kind[2];
-    wire [2:0] x_lo = broadcast ? 3'd0 : packet[58:56];
-    wire [2:0] y_lo = broadcast ? 3'd0 : packet[55:53];
-    wire [2:0] x_hi = broadcast ? mesh_x : packet[44:42];
-    wire [2:0] y_hi = broadcast ? mesh_y : packet[41:39];
+    wire [2:0] x_lo = broadcast ? 3'd0 : buffer_data[fresh_pointer][58:56];
+    wire [2:0] y_lo = broadcast ? 3'd0 : buffer_data[fresh_pointer][55:53];
+    wire [2:0] x_hi = broadcast ? mesh_x : buffer_data[fresh_pointer][44:42];
+    wire [2:0] y_hi = broadcast ? mesh_y : buffer_data[fresh_pointer][41:39];
 
     // unicast, X then Y
     wire [4:0] unicast_route;
@@ -96,8 +97,9 @@ module ncc_router_port #(
 
     wire [4:0] route = unicast ? unicast_route : tree_route;
 
-    // head of the buffer
-    wire       head_valid = (count != 3'd0);
+    // The head's valid follows count != 0 in a flop of its own, which keeps
+    // the count decode off the arbitration path.
+    reg        head_valid;
 
     assign head_data = ({64{read_select[0]}} & buffer_data[0])
                      | ({64{read_select[1]}} & buffer_data[1])
@@ -116,32 +118,28 @@ module ncc_router_port #(
     assign request = {5{head_valid}} & head_route & ~sent;
 
     wire pop = head_valid & (&(~head_route | sent | grant));
-    wire push = held & (count != 3'd4);
     wire take = in_valid & ready;
 
     assign in_ready = ready;
-    assign empty = ~held & ~head_valid;
+    assign empty = idle;
 
-    // input register
+    // The input goes straight into the entry flops, behind the write enable
+    // alone, so a mesh link is still registered at this end. held marks the
+    // entry written in the last cycle, whose route is being decoded and which
+    // joins the count at the next edge.
     always @(posedge clk) begin
         if (!rst_n)
             held <= 1'b0;
-        else if (take)
-            held <= 1'b1;
-        else if (push)
-            held <= 1'b0;
+        else
+            held <= take;
     end
 
-    always @(posedge clk) begin
-        if (take)
-            packet <= in_data;
-    end
-
-    // The input register and the buffer give five places. Ready is raised
-    // for the next cycle only if a place is left after a packet accepted in
-    // this cycle, because that packet is not yet counted in the stored figure.
+    // Ready is raised for the next cycle only if an entry is left after a
+    // packet accepted in this cycle, because that packet is not yet counted
+    // in the stored figure. The pop is left out to keep the arbitration off
+    // this flop.
     wire [2:0] stored = count + {2'b00, held};
-    wire       room = ({1'b0, stored} + {3'b000, ready}) <= 4'd4;
+    wire       room = ({1'b0, stored} + {3'b000, ready}) <= 4'd3;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -152,20 +150,25 @@ module ncc_router_port #(
 
     // buffer
     always @(posedge clk) begin
-        if (push) begin
-            buffer_data[write_pointer] <= packet;
-            buffer_route[write_pointer] <= route;
-        end
+        if (take)
+            buffer_data[write_pointer] <= in_data;
+    end
+
+    always @(posedge clk) begin
+        if (held)
+            buffer_route[fresh_pointer] <= route;
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             count <= 3'd0;
+            head_valid <= 1'b0;
             write_pointer <= 2'd0;
             read_select <= 4'b0001;
         end else begin
-            count <= count + {2'b00, push} - {2'b00, pop};
-            if (push)
+            count <= count + {2'b00, held} - {2'b00, pop};
+            head_valid <= held | count[2] | count[1] | (head_valid & ~pop);
+            if (take)
                 write_pointer <= write_pointer + 2'd1;
             if (pop)
                 read_select <= next_select;
@@ -187,6 +190,14 @@ module ncc_router_port #(
             sent <= 5'd0;
         else
             sent <= sent | grant;
+    end
+
+    // registered idle term
+    always @(posedge clk) begin
+        if (!rst_n)
+            idle <= 1'b1;
+        else
+            idle <= ~held & ~head_valid;
     end
 
 endmodule

@@ -154,6 +154,13 @@ module ncc_spine (
                            mesh_n_in_valid & mesh_n_in_ready};
     end
 
+    // Every unit registers its own idle terms, and the registers take the
+    // combined flag one cycle later. STATUS.idle thus shows the whole spine
+    // as it stood two cycles earlier, all units sampled at the same edge, so
+    // a packet passing from one unit to the next is always seen in one of
+    // them.
+    wire idle = router_empty & distributor_empty & merge_empty;
+
     // ring node and registers
     wire        reg_req;
     wire        reg_write;
@@ -187,7 +194,7 @@ module ncc_spine (
         .reg_addr   (reg_addr),
         .reg_wdata  (reg_wdata),
         .reg_rdata  (reg_rdata),
-        .idle       (router_empty & distributor_empty & merge_empty),
+        .idle       (idle),
         .port_event (port_event),
         .coord      (coord)
     );
