@@ -504,9 +504,12 @@ End of step p
      so ``ERR_TICK`` counts every tick that arrives after its step has
      ended, for whatever reason.
 
-  On ending the step the core stops taking packets, drains its integrate
-  pipeline, and sends its own phase marker for p on the mirror link after its
-  last partial current of step p.
+  When event 3 holds, the step ends at once, and table packets still in the
+  queue are performed after the sweep, in order with the packets around
+  them. On ending the step the core stops taking packets, drains its
+  integrate pipeline, and sends its own phase marker for p on the mirror link
+  after its last partial current of step p. The marker needs a free credit
+  but reserves none in advance, and it counts as taken like any word.
 
 Fire sweep
   The sweep of p starts when the core has ended p, has received the
@@ -521,16 +524,28 @@ Partner words after the marker
   After taking the partner's marker for p off its queue, the core takes no
   further word off the queue until its own sweep of p has ended. The partner
   sends nothing of step p + 1 before that marker, so no current of p + 1 can
-  be lost to the sweep's clear.
+  be lost to the sweep's clear. A word behind the marker stays in the queue,
+  holding its credit, and is integrated in step p + 1.
 
 Host contract
-  The host sends a tick for step p to a core only when every spike of step p
-  has been accepted by that core. Spikes between the cores of one cluster do
-  not cross the cluster's ports, so the host reads over the ring, on every
-  node of the cluster, ``STATUS.idle`` and the packet counters. The cluster is
-  quiescent when two successive reads of all nine nodes show every idle bit
-  set and the same counter values. A tick sent too early is counted (a later
-  spike of that step is then dropped as ``ERR_LATE``), and the cores stay live.
+  The host sends the tick for step p to the cores of a cluster only when every
+  spike of step p has been accepted by every core of the cluster, fan-out
+  packets included. Ticking a core as soon as it alone has its spikes is not
+  enough, because its marker, or a spike of p + 1 from another core's walk,
+  can end its partner's step before the partner's last spike of p arrives.
+  Spikes between the cores of one cluster do not cross the cluster's ports,
+  so the host reads over the ring, on every node of the cluster,
+  ``STATUS.idle`` and the packet counters. The cluster is quiescent when two
+  successive reads of all nine nodes show every idle bit set and the same
+  counter values, and the host then sends the tick.
+
+  A tick sent too early ends the step at once: later spikes of that step are
+  dropped and counted in ``ERR_LATE``. While any fan-out walk is running, an
+  early tick can also stop the cluster until the next clk reset, because a
+  core that has ended its step takes no packets until its sweep, and its
+  sweep waits for its walk, whose packets can wait for that core's input.
+  ``STATUS.walk_done`` is set once every packet of the walk has been built
+  into the output queue.
 
 Mirror link
 -----------
