@@ -55,3 +55,14 @@ set_input_delay {*}$ring_clock -max 2000 [get_ports {ring_in_valid ring_in_data[
 set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
 set_output_delay {*}$ring_clock -max 2000 [get_ports {ring_out_valid ring_out_data[*] ring_in_ready}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_valid ring_out_data[*] ring_in_ready}]
+
+# ring node crossing
+# The two clocks stay asynchronous while shifting, and the request and
+# acknowledge still pass their two-flop synchronizers, so the crossing keeps
+# the functional mode's bound, here one shift clock, and hold does not apply.
+set ring_launch [get_cells {u_ring_node.request* u_ring_node.cross_*}]
+set_max_delay 10000 -ignore_clock_latency -from $ring_launch -to [get_clocks clk]
+set_false_path -hold -from $ring_launch -to [get_clocks clk]
+set core_launch [get_cells {u_ring_node.acknowledge* u_ring_node.read_data* u_reset_sync.timed[1]*}]
+set_max_delay 10000 -ignore_clock_latency -from $core_launch -to [get_clocks ring_clk]
+set_false_path -hold -from $core_launch -to [get_clocks ring_clk]
