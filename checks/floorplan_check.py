@@ -227,7 +227,8 @@ def check(def_path, routed):
         boxes[name] = box
         if orient not in ("N", "FN"):
             result.fail("SRAM %s is in %s, not R0 or MY" % (name, ORIENTS.get(orient, orient)))
-        if abs(box[1] - core_y0) > 0.001 and abs(box[3] - core_y1) > 0.001:
+        # A macro flush north may stand up to one M4 pitch low, where that puts its pins on tracks.
+        if abs(box[1] - core_y0) > 0.001 and not -0.001 < core_y1 - box[3] < 0.048:
             result.fail("SRAM %s is flush with neither the north nor the south core edge" % name)
     for name, box in boxes.items():
         face = pins_face(macros[name][3])

@@ -1,0 +1,15 @@
+# Parasitics of a placed level, estimated from placement, for flat timing before routing
+
+set level $::env(LEVEL)
+source [file join [file dirname [info script]] .. flow $level config.tcl]
+source $repo/flow/common/views.tcl
+set_thread_count $threads
+
+read_views
+if {$level eq "cluster"} {
+    read_lef $core_lef
+    read_liberty $core_lib
+}
+read_def $::env(IN_DEF)
+set_wire_values
+estimate_parasitics -placement -spef_file $::env(OUT_SPEF)
