@@ -1,4 +1,4 @@
-# ncc_core views for the cluster: timing model of one corner, and the abstract
+# ncc_core views for the cluster from the routed core: timing model of one corner, and the abstract
 
 source [file join [file dirname [info script]] config.tcl]
 source $repo/flow/common/views.tcl
@@ -15,23 +15,27 @@ set view_dir $results/views
 file mkdir $view_dir
 
 read_views $corner
-read_db [stage_file IN_DB $results/stitch.odb]
+read_db [stage_file IN_DB $results/final.odb]
+read_spef [stage_file SPEF $results/final.spef]
 
 # Constraints
 # The views are timed without set_driving_cell, since the model would count
 # the clock port's driver into every arc and the cluster drives the pins
-# itself.
+# itself. They leave out set_timing_derate too: the cluster puts its own 5%
+# on each whole arc, which would count the core's derate twice.
 set original [open $sdc_file]
 set lines [split [read $original] "\n"]
 close $original
 set view_sdc $view_dir/${design}_$role.sdc
 set copy [open $view_sdc w]
-puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
+puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_timing_derate)\s}] "\n"]
 close $copy
+set ::clock_tree_built 1
 read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 set_wire_values
-estimate_parasitics -placement
 
+report_clock_latency -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

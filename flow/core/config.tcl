@@ -60,17 +60,32 @@ set pin_length 0.192
 set pin_step 8
 
 # Power grid
+# Each strap pair takes a stack of vias down to every rail. At the first
+# offset of 1.2 um such stacks stood 0.2 um in front of the pins of the
+# east state memories and the second weight bank. At 3.951 um every pair
+# keeps 1.8 um clear of every SRAM pin face, and its first strap lies on an
+# M5 track.
 set rail_width 0.018
 set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
-set strap_offset 1.2
+set strap_offset 3.951
 set via_cut_pitch 0.078
 
 # Routing
-set signal_layers M1-M5
+# Wires run on M2 to M5, and M1 serves only to reach the cells' pins: a
+# router's M1 jog over a pin breaks the deck's V0 rule (V0.M1.AUX.3). Only
+# M2 and M4 run east-west, and every east-west wire in an SRAM row passes
+# the 26 um band or the two margin rows, so those two layers keep most of
+# their tracks at global route. The trunks of the clock trees go on M4 and
+# M5.
+set signal_layers M2-M5
 set clock_wire_layer M5
+set clock_layers M4-M5
+set routing_adjustments {M2 0.1 M3 0.3 M4 0.1 M5 0.3}
+set route_iterations 64
+set extraction_rules $platform/rcx_patterns.rules
 
 # Placement
 set place_density 0.62
@@ -84,3 +99,77 @@ set async_inputs {rst_n ring_rst_n}
 set scan_inverter INVx2_ASAP7_75t_R
 set scan_en_buffer BUFx4_ASAP7_75t_R
 set scan_en_fanout 24
+
+# Timing corners
+# Setup is judged at SS, hold at SS and FF. The SRAMs have a typical view
+# only, which serves both corners under its own 10% derate.
+set timing_corners {SS FF}
+
+# Reads the kit views with one scene a corner, the SRAM views in each.
+proc read_corner_views {corners} {
+    global platform tech_lef cell_lefs macro_masters vts
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    foreach master $macro_masters { read_lef $platform/lef/$master.lef }
+
+    define_corners {*}$corners
+    set lib_dir $platform/lib/NLDM
+    foreach corner $corners {
+        set files {}
+        foreach vt $vts {
+            foreach group {AO INVBUF OA SIMPLE} {
+                lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+            }
+            lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]] 0]
+        }
+        foreach master $macro_masters { lappend files $lib_dir/$master.lib }
+        foreach file $files { read_liberty -corner $corner $file }
+        set ::corner_libraries($corner) $files
+    }
+}
+
+# Modes
+# The functional constraints time the SS and FF scenes of mode func. Scan
+# shift has constraints of its own and gets two scenes of its own, so that
+# repair sees its hold paths as well.
+set shift_sdc_file $repo/sdc/ncc_core_shift.sdc
+set shift_scenes {}
+foreach corner $timing_corners { lappend shift_scenes shift_$corner }
+
+# Adds mode shift behind a built tree and returns the count of constraint
+# queries that match nothing; commands go back to mode func.
+proc add_shift_mode {} {
+    global timing_corners shift_sdc_file corner_libraries
+    set_mode shift
+    foreach corner $timing_corners {
+        define_scene shift_$corner -mode shift -liberty $corner_libraries($corner)
+    }
+    set unmatched [read_constraints $shift_sdc_file]
+    set_propagated_clock [all_clocks]
+    set_mode func
+    return $unmatched
+}
+
+proc read_parasitics {spef} {
+    global timing_corners shift_scenes
+    foreach scene [concat $timing_corners $shift_scenes] { read_spef -corner $scene $spef }
+}
+
+# Clock tree
+# The tree runs from the clk pin at the west edge's midpoint, within 300 ps
+# of insertion at SS.
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 30
+set insertion_budget 300
+
+# Timing repair after the tree
+# Hold is repaired to 10 ps past zero, because a core reads 4 to 6 ps worse
+# in the cluster's flat timing than alone. The HB delay cells, which the
+# dont-use list bars with every xp cell, are freed for it.
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_share_limit 8.0
+
+# Finish
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -114,10 +114,32 @@ proc snap_up {x} {
     expr {ceil($x / $site_width - 1e-6) * $site_width}
 }
 
+# Distance from a macro's lowest M4 pin centre, with the macro at y, down to
+# the M4 track below it.
+proc pin_track_offset {inst y} {
+    global track_offset track_pitch
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} continue
+                set center [expr {([$box yMin] + [$box yMax]) / 2}]
+                set offset [expr {([to_dbu $y] + $center - [to_dbu $track_offset]) % [to_dbu $track_pitch]}]
+                return [to_microns $offset]
+            }
+        }
+    }
+    return 0.0
+}
+
+# The router reaches a block's pins on M4 tracks only. A macro flush north
+# has them there only if its height suits the track pitch, which the 28 um
+# state memories do not, so they stand 32 nm below the core edge.
 proc put_macro {inst x row orient} {
     global core_height core_margin
     lassign [macro_size $inst] width height
     set y [expr {$row eq "north" ? $core_margin + $core_height - $height : $core_margin}]
+    if {$row eq "north"} { set y [expr {$y - [pin_track_offset $inst $y]}] }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     return [expr {$x + $width}]
