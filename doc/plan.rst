@@ -393,17 +393,24 @@ we allow 40 ps between a spine register and ours and between two partners.
 Spine to core and core to spine
   The distributor register for each core and the merge register that takes
   each core's output sit beside the core's pins, on the spine side of the
-  8 um channel. The far side needs its clock-to-output, an output buffer, at
-  most 20 um of wire and the skew allowance: 95 + 25 + 10 + 40 = 170 ps, which
-  we round to 200 ps. That leaves the core 1176 - 200 - 35 = 941 ps from its
-  pin to its input register, most of the cycle, which pays for the hold
-  buffers that the eight placements need on these inputs. ``ev_in_ready``
-  gets 400 ps, since the distributor uses it in the load enables of the core
-  register and, through the centre register, of all eight. ``ev_out_ready``
-  comes from the merge's row arbiter, about 500 ps into the cycle with the
-  wire, so its input delay is 600 ps. The core uses it only in the load
-  enable of its output register and the pop of its queue, well inside the
-  remaining 540 ps.
+  8 um channel. A first split gave the far side 200 ps: its clock-to-output,
+  an output buffer, at most 20 um of wire and the skew allowance, 95 + 25 +
+  10 + 40 = 170 ps, rounded up. Flat timing of the first routed cluster, in
+  all eight contexts, showed the spine using more on three of these paths,
+  because the row registers fan out to the cores over longer wires than the
+  channel and the distributor's load enables take every core's ready: the
+  distributor's data reached a core pin 277 ps after the mean clock, the
+  merge's output register needed 360 ps behind ``ev_out_valid``, and the
+  distributor used 723 ps behind ``ev_in_ready``. The budgets are set from
+  those figures with margin: 300 ps before the core's input pins, 400 ps
+  behind ``ev_out_valid`` and ``ev_out_data``, and 800 ps behind
+  ``ev_in_ready``. The core side of each of these paths is one flop and a
+  buffer, about 150 ps, so the core keeps several hundred picoseconds of
+  margin on each, and on the inputs it pays for the hold delay that the eight
+  placements need. ``ev_out_ready`` comes from the merge's row arbiter,
+  about 500 ps into the cycle with the wire, so its input delay is 600 ps.
+  The core uses it only in the load enable of its output register and the
+  pop of its queue, well inside the remaining 540 ps.
 
 Mirror link
   The partners face each other across the 30 um spine, flop to flop in one
@@ -416,8 +423,12 @@ Mirror link
   and setup), so the split leaves both partners well over 300 ps of slack.
 
 Configuration ring
-  Ring hops are ring_clk flop to flop between neighbouring nodes, and we split
-  the 5 ns period evenly, 2.5 ns each way, as at the cluster's ring ports.
+  Ring hops are ring_clk flop to flop between neighbouring nodes. Core r0
+  drives the cluster's ``ring_out`` pins directly, and ``ring_out_ready``
+  comes straight from the cluster pin, so at that core the cluster's own
+  2.5 ns outside budget and the wire to the south edge both lie outside the
+  core. The core's ring budgets are therefore 3.0 ns each way, which leaves
+  the core about 2 ns for a flop and a buffer.
 
 Hold
   Every minimum input delay is 0 ps. The fastest far flop (about 25 ps from
@@ -437,7 +448,7 @@ Hold
      - min
    * - ``ev_in_valid``, ``ev_in_data``
      - clk
-     - 200
+     - 300
      -
      - 0
    * - ``ev_out_ready``
@@ -448,12 +459,12 @@ Hold
    * - ``ev_out_valid``, ``ev_out_data``
      - clk
      -
-     - 200
+     - 400
      - 0
    * - ``ev_in_ready``
      - clk
      -
-     - 400
+     - 800
      - 0
    * - ``mir_rx_valid``, ``mir_rx_data``, ``mir_tx_credit``
      - clk
@@ -467,8 +478,8 @@ Hold
      - 0
    * - ``ring_in_*``, ``ring_out_*``
      - ring_clk
-     - 2500
-     - 2500
+     - 3000
+     - 3000
      - 0
 
 The scan ports are timed only in the shift mode, at half of the 10 ns shift

@@ -31,15 +31,15 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # events from and to the spine registers beside our pins
-set_input_delay {*}$core_clock -max 200 [get_ports {ev_in_valid ev_in_data[*]}]
+set_input_delay {*}$core_clock -max 300 [get_ports {ev_in_valid ev_in_data[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {ev_in_valid ev_in_data[*]}]
 
 # ready from the merge passes its row arbiter first
 set_input_delay {*}$core_clock -max 600 [get_ports ev_out_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports ev_out_ready]
-set_output_delay {*}$core_clock -max 200 [get_ports {ev_out_valid ev_out_data[*]}]
+set_output_delay {*}$core_clock -max 400 [get_ports {ev_out_valid ev_out_data[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {ev_out_valid ev_out_data[*]}]
-set_output_delay {*}$core_clock -max 400 [get_ports ev_in_ready]
+set_output_delay {*}$core_clock -max 800 [get_ports ev_in_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports ev_in_ready]
 
 # mirror link to the partner core across the spine
@@ -49,9 +49,9 @@ set_output_delay {*}$core_clock -max 618 [get_ports {mir_tx_valid mir_tx_data[*]
 set_output_delay {*}$core_clock -min 0 [get_ports {mir_tx_valid mir_tx_data[*] mir_rx_credit[*]}]
 
 # configuration ring
-set_input_delay {*}$ring_clock -max 2500 [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
+set_input_delay {*}$ring_clock -max 3000 [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
-set_output_delay {*}$ring_clock -max 2500 [get_ports {ring_out_valid ring_out_data[*] ring_in_ready}]
+set_output_delay {*}$ring_clock -max 3000 [get_ports {ring_out_valid ring_out_data[*] ring_in_ready}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_valid ring_out_data[*] ring_in_ready}]
 
 # scan ports

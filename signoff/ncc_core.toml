@@ -20,7 +20,7 @@ sdc = ["sdc/ncc_core_shift.sdc"]
 [[timing.port]]
 name = ["ev_in_valid", "ev_in_data"]
 modes = ["func"]
-input_ns = [0.0, 0.2]
+input_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -34,14 +34,14 @@ load_ff = 10
 [[timing.port]]
 name = ["ev_out_valid", "ev_out_data"]
 modes = ["func"]
-output_ns = [0.0, 0.2]
+output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = ["ev_in_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.8]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -62,8 +62,8 @@ load_ff = 10
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]
 modes = ["func"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
