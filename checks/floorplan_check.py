@@ -12,7 +12,7 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CONFIG = os.path.join(REPO, "flow", "core", "config.tcl")
 BAD_CASE = os.path.join(REPO, "tests", "cases", "floorplan_bad.def")
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
-REPEATERS = re.compile(r"^(BUF|INV|HB)")
+INVERTER = re.compile(r"^(CK)?INV")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 ORIENTS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
@@ -22,7 +22,7 @@ def read_settings():
     names = ["platform", "core_width", "core_height", "core_margin", "die_width", "die_height",
              "macro_masters", "cell_lefs", "macro_halo", "utilization_target", "scan_chains",
              "scan_chain_limit", "ring_chain", "async_inputs", "signal_layers", "strap_layer",
-             "pin_layer", "min_pin_channel"]
+             "pin_layer", "min_pin_channel", "macro_back_spacing"]
     script = "source {%s}\n" % CONFIG + "".join(
         'puts "%s=[set %s]"\n' % (name, name) for name in names)
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
@@ -193,14 +193,15 @@ def check(def_path, routed):
     else:
         result.passed("die %.3f x %.3f um, core %.3f x %.3f um" % (width, height, core_x1 - core_x0, core_y1 - core_y0))
 
-    # utilization
+    # utilization, without the fillers of a finished core
     cell_area = 0.0
     macro_area = 0.0
     for master, x, y, orient, status in design["components"].values():
         size = masters.get(master, {"size": (0.0, 0.0)})["size"]
-        if masters.get(master, {}).get("class", "").startswith("BLOCK"):
+        kind = masters.get(master, {}).get("class", "")
+        if kind.startswith("BLOCK"):
             macro_area += size[0] * size[1]
-        else:
+        elif kind != "CORE SPACER":
             cell_area += size[0] * size[1]
     utilization = (cell_area + macro_area) / core_area
     target = float(settings["utilization_target"])
@@ -254,11 +255,20 @@ def check(def_path, routed):
         else:
             result.note("channel %.2f um in front of %s (%s)" % (gap, name, "facing " + nearest[0] if nearest else "to the edge"))
     names = sorted(boxes)
+    spacing = float(settings["macro_back_spacing"])
     for index, name in enumerate(names):
         for other in names[index + 1:]:
             a, b = boxes[name], boxes[other]
             if a[0] < b[2] - 0.001 and b[0] < a[2] - 0.001 and a[1] < b[3] - 0.001 and b[1] < a[3] - 0.001:
                 result.fail("SRAMs %s and %s overlap" % (name, other))
+                continue
+            # Obstructions closer than their spacing, but not abutting, leave router markers.
+            across = a[1] < b[3] - 0.001 and b[1] < a[3] - 0.001
+            above = a[0] < b[2] - 0.001 and b[0] < a[2] - 0.001
+            gap = max(b[0] - a[2], a[0] - b[2]) if across else max(b[1] - a[3], a[1] - b[3]) if above else None
+            if gap is not None and 0.0005 < gap < spacing - 0.0005:
+                result.fail("SRAMs %s and %s stand %.0f nm apart, under the %.0f nm that their obstructions need"
+                            % (name, other, 1000 * gap, 1000 * spacing))
     if len(macros) > 0 and not any(message.startswith("SRAM") for message in result.failures):
         result.passed("%d SRAMs in R0 or MY, flush north or south, pins facing logic" % len(macros))
 
@@ -360,6 +370,23 @@ def check_chains(design, masters, settings, result):
     def direction(instance, pin):
         return masters.get(master_of(instance), {"pins": {}})["pins"].get(pin, {}).get("direction", "INPUT")
 
+    # A buffer or an inverter is any cell with one signal input and one
+    # signal output, whatever its name: repair and the tree use CK cells too.
+    repeaters = {}
+
+    def repeater(instance):
+        """(input, output, inverts) of a buffer or an inverter, else None."""
+        master = master_of(instance)
+        if master not in repeaters:
+            pins = masters.get(master, {"pins": {}})["pins"]
+            signals = [(name, pin["direction"]) for name, pin in pins.items()
+                       if pin["use"] not in ("POWER", "GROUND")]
+            inputs = [name for name, way in signals if way == "INPUT"]
+            outputs = [name for name, way in signals if way == "OUTPUT"]
+            repeaters[master] = (inputs[0], outputs[0], bool(INVERTER.match(master))) \
+                if len(inputs) == 1 and len(outputs) == 1 and len(signals) == 2 else None
+        return repeaters[master]
+
     def driver(net):
         for owner, pin in design["nets"].get(net, []):
             if owner == "PIN":
@@ -374,7 +401,8 @@ def check_chains(design, masters, settings, result):
     def clock_of(instance):
         if instance in domains:
             return domains[instance]
-        net = pins_of[instance].get("CLK")
+        # An SRAM's outputs follow clk, or rclk in the register files.
+        net = pins_of[instance].get("CLK") or pins_of[instance].get("clk") or pins_of[instance].get("rclk")
         seen = 0
         while net and seen < 64:
             seen += 1
@@ -385,46 +413,54 @@ def check_chains(design, masters, settings, result):
             if owner == "PIN":
                 domains[instance] = pin
                 return pin
-            cell = master_of(owner)
-            if cell.startswith("ICG"):
+            if master_of(owner).startswith("ICG"):
                 net = pins_of[owner].get("CLK")
-            elif REPEATERS.match(cell):
-                net = pins_of[owner].get("A")
+            elif repeater(owner):
+                net = pins_of[owner].get(repeater(owner)[0])
             else:
                 break
         domains[instance] = "unclocked"
         return "unclocked"
 
     def next_stages(net, inverted=False, depth=0):
-        """Scan inputs and scan_out ports that see a net's value, behind repeaters
-        that placement may have added in pairs of inverters."""
+        """Scan inputs and scan_out ports that a net reaches, each with the
+        parity of the inverters on the way."""
         found = []
         for owner, pin in design["nets"].get(net, []):
             if owner == "PIN":
-                if pin.startswith("scan_out") and not inverted:
-                    found.append(("PIN", pin))
+                if pin.startswith("scan_out"):
+                    found.append(("PIN", pin, inverted))
             elif pin == "SI" and SCAN_FLOP.match(master_of(owner)):
-                if not inverted:
-                    found.append((owner, pin))
-            elif pin == "A" and REPEATERS.match(master_of(owner)) and depth < 16:
-                flip = master_of(owner).startswith("INV")
-                found.extend(next_stages(pins_of[owner].get("Y"), inverted != flip, depth + 1))
+                found.append((owner, pin, inverted))
+            elif repeater(owner) and pin == repeater(owner)[0] and depth < 16:
+                _, output, flip = repeater(owner)
+                found.extend(next_stages(pins_of[owner].get(output), inverted != flip, depth + 1))
         return found
 
-    def fan_in(net, depth):
+    # Sources of the logic before a net, back to registers, SRAMs and input
+    # ports, as (kind, name). Cones share their nets, so each is kept.
+    cones = {}
+
+    def fan_in(net):
+        if not net:
+            return set()
+        if net in cones:
+            return cones[net]
+        cones[net] = set()
         found = set()
-        source = driver(net) if net else None
-        if source is None:
-            return found
-        owner, pin = source
-        if owner == "PIN":
-            found.add(("port", pin))
-        elif REGISTER.match(master_of(owner)):
-            found.add(("register", owner))
-        elif depth > 0:
-            for input_pin, input_net in pins_of[owner].items():
-                if direction(owner, input_pin) == "INPUT" and input_net:
-                    found |= fan_in(input_net, depth - 1)
+        source = driver(net)
+        if source is not None:
+            owner, pin = source
+            master = master_of(owner)
+            if owner == "PIN":
+                found.add(("port", pin))
+            elif REGISTER.match(master) or masters.get(master, {}).get("class", "").startswith("BLOCK"):
+                found.add(("register", owner))
+            else:
+                for input_pin, input_net in pins_of[owner].items():
+                    if direction(owner, input_pin) == "INPUT":
+                        found |= fan_in(input_net)
+        cones[net] = found
         return found
 
     limit = int(settings["scan_chain_limit"])
@@ -449,7 +485,11 @@ def check_chains(design, masters, settings, result):
                 result.fail("chain %d branches or breaks after %d flops" % (chain, len(flops)))
                 problems += 1
                 break
-            owner, pin = stages[0]
+            owner, pin, inverted = stages[0]
+            if inverted:
+                result.fail("chain %d passes an odd number of inverters after %d flops" % (chain, len(flops)))
+                problems += 1
+                break
             if owner == "PIN":
                 ended = pin == "scan_out[%d]" % chain
                 if not ended:
@@ -476,7 +516,7 @@ def check_chains(design, masters, settings, result):
         if flops:
             last = flops[-1]
             domain = clock_of(last)
-            for kind, source in fan_in(pins_of[last].get("D"), 2):
+            for kind, source in sorted(fan_in(pins_of[last].get("D"))):
                 if (kind == "port" and source in async_inputs) or (kind == "register" and clock_of(source) != domain):
                     result.fail("chain %d ends on %s, which takes a crossing from %s" % (chain, last, source))
                     break
@@ -497,21 +537,35 @@ BAD_CASE_FAULTS = [
     "clocks mixed",
     "supply pins missing or off",
     "routing reaches",
+    "stand 20 nm apart",
+    "chain 1 ends on crossing_flop, which takes a crossing from ring_word",
+]
+
+# Chain 1 of the bad case passes an inverter pair with a CK inverter in it,
+# which the check must take as a link.
+BAD_CASE_PASSES = [
+    "chain 1: 2 flops on clk",
 ]
 
 
 def self_test():
     print("Self-test on " + BAD_CASE)
     failures = []
-    original = Check.fail
-    Check.fail = lambda self, message: (failures.append(message), original(self, message))
+    passes = []
+    original_fail, original_passed = Check.fail, Check.passed
+    Check.fail = lambda self, message: (failures.append(message), original_fail(self, message))
+    Check.passed = lambda self, message: (passes.append(message), original_passed(self, message))
     try:
         check(BAD_CASE, routed=False)
     finally:
-        Check.fail = original
+        Check.fail, Check.passed = original_fail, original_passed
     missed = [fault for fault in BAD_CASE_FAULTS if not any(fault in message for message in failures)]
     if missed:
         print("Self-test: the check let these faults of the bad case pass: " + "; ".join(missed))
+        return 1
+    refused = [good for good in BAD_CASE_PASSES if not any(message.startswith(good) for message in passes)]
+    if refused:
+        print("Self-test: the check failed these sound parts of the bad case: " + "; ".join(refused))
         return 1
     print("Self-test: every fault of the bad case was found")
     return 0

@@ -72,7 +72,7 @@ The 20 um came out of the channels:
      - 13.02
    * - engine channels
      - 24.76 to 24.86
-     - 22.28 to 22.38
+     - 22.17 to 22.32
    * - band between the SRAM rows
      - 26.16
      - 26.16
@@ -101,19 +101,19 @@ that the floorplan check asks in front of SRAM pins.
      - R0
    * - ``g_engine[0].u_engine.u_bank``
      - fakeram_256x64
-     - 50.166, 68.700
+     - 50.220, 68.700
      - MY
    * - ``g_engine[0].u_engine.u_state``
      - fakeregfile_64x64
-     - 89.262, 82.700
+     - 89.262, 82.668
      - R0
    * - ``g_engine[1].u_engine.u_bank``
      - fakeram_256x64
-     - 97.632, 68.700
+     - 97.740, 68.700
      - MY
    * - ``g_engine[1].u_engine.u_state``
      - fakeregfile_64x64
-     - 136.630, 82.700
+     - 136.630, 82.668
      - R0
    * - ``u_fanout.u_dir``
      - fakeram7_256x32
@@ -125,7 +125,7 @@ that the floorplan check asks in front of SRAM pins.
      - R0
    * - ``g_engine[2].u_engine.u_bank``
      - fakeram_256x64
-     - 50.166, 0.540
+     - 50.220, 0.540
      - MY
    * - ``g_engine[2].u_engine.u_state``
      - fakeregfile_64x64
@@ -133,12 +133,19 @@ that the floorplan check asks in front of SRAM pins.
      - R0
    * - ``g_engine[3].u_engine.u_bank``
      - fakeram_256x64
-     - 97.632, 0.540
+     - 97.740, 0.540
      - MY
    * - ``g_engine[3].u_engine.u_state``
      - fakeregfile_64x64
      - 136.630, 0.540
      - R0
+
+The north state memories stand 32 nm below the core edge, which puts
+their pins on M4 tracks. Where two SRAMs stand back to back, the gap is
+74 nm (entry table to first weight bank) or 118 nm (state memory to the
+next weight bank), just over the 72 nm that M4 asks between wide shapes.
+The SRAMs' obstructions fill their outlines on M1 to M4, and backs 10 and
+20 nm apart had left 8 markers that the router could not clear.
 
 Runs
 ----
@@ -284,6 +291,11 @@ of the two reset synchronizers and the three ring node synchronizers, and
 they stay plain flops, off the chains. A first rule that looked only right
 at D found 10, and a cone of two cells took 27, with register file bits
 among them.
+
+Buffers and inverters do not count towards the two cells. After the port
+budgets changed, synthesis drove the clk reset through three inverters
+into ``u_ring_node.u_sync_clk_up``, and the query then missed both of its
+stages, which went onto chain 7 as scan flops.
 
 Checks that did not look
 ------------------------

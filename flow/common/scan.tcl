@@ -19,8 +19,13 @@ proc is_register {inst} {
     regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]
 }
 
+# Repair and the clock tree use the CK buffers and inverters too.
 proc is_repeater {inst} {
-    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+    regexp {^(CK)?(BUF|INV)|^HB} [[$inst getMaster] getName]
+}
+
+proc is_inverter {inst} {
+    regexp {^(CK)?INV} [[$inst getMaster] getName]
 }
 
 # The cell pin or port that drives a net, passed back through repeaters.
@@ -42,9 +47,15 @@ proc source_of {net} {
 }
 
 # Name of the clock port behind a register's clock pin, through the clock
-# gates and repeaters, with the active edge.
+# gates and repeaters, with the active edge. An SRAM's outputs follow clk,
+# or rclk in the register files.
 proc clock_domain {inst} {
-    set net [[$inst findITerm CLK] getNet]
+    set pin NULL
+    foreach name {CLK clk rclk} {
+        if {$pin eq "NULL"} { set pin [$inst findITerm $name] }
+    }
+    if {$pin eq "NULL"} { return unclocked }
+    set net [$pin getNet]
     set inverted 0
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
@@ -62,7 +73,7 @@ proc clock_domain {inst} {
         set master [[$cell getMaster] getName]
         if {[string match ICG* $master]} {
             set net [[$cell findITerm CLK] getNet]
-        } elseif {[string match INV* $master]} {
+        } elseif {[is_inverter $cell]} {
             set inverted [expr {!$inverted}]
             set net [[$cell findITerm A] getNet]
         } elseif {[is_repeater $cell]} {
@@ -95,7 +106,9 @@ proc loads_behind_repeaters {net} {
     return $loads
 }
 
-# Registers and input ports within depth cells before a net.
+# Registers and input ports within depth cells before a net. Buffers and
+# inverters do not count as cells, since synthesis strings them on a reset
+# of high fanout.
 proc fanin_registers {net depth} {
     set found {}
     if {$net eq "NULL"} { return $found }
@@ -107,6 +120,8 @@ proc fanin_registers {net depth} {
         set inst [$iterm getInst]
         if {[is_register $inst]} {
             lappend found [list register $inst]
+        } elseif {[is_repeater $inst]} {
+            set found [concat $found [fanin_registers [[$inst findITerm A] getNet] $depth]]
         } elseif {$depth > 0} {
             foreach input [$inst getITerms] {
                 if {[$input isInputSignal]} {
@@ -118,7 +133,8 @@ proc fanin_registers {net depth} {
     return $found
 }
 
-# Register inputs and output ports within depth cells behind a net.
+# Register inputs and output ports within depth cells behind a net, again
+# through buffers and inverters.
 proc fanout_registers {net depth} {
     set found {}
     if {$net eq "NULL"} { return $found }
@@ -130,6 +146,8 @@ proc fanout_registers {net depth} {
         set inst [$iterm getInst]
         if {[is_register $inst]} {
             lappend found [list register $iterm]
+        } elseif {[is_repeater $inst]} {
+            set found [concat $found [fanout_registers [[$inst findITerm Y] getNet] $depth]]
         } elseif {$depth > 0} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} {
@@ -199,4 +217,46 @@ proc find_synchronizers {async_ports} {
         }
     }
     return $stages
+}
+
+# Clock domains that start the logic before a net: the clock of each
+# register or SRAM behind it, and "async" for an asynchronous input. Other
+# input ports add nothing. The cones share most of their nets, so each net
+# is worked out once a session.
+proc source_domains {net async_ports} {
+    global source_domain_cache
+    if {$net eq "NULL"} { return {} }
+    set key [$net getId]
+    if {[info exists source_domain_cache($key)]} { return $source_domain_cache($key) }
+    # an empty entry first, so that a loop ends
+    set source_domain_cache($key) {}
+    set domains {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getName] in $async_ports} { lappend domains async }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+            lappend domains [clock_domain $inst]
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                lappend domains {*}[source_domains [$input getNet] $async_ports]
+            }
+        }
+    }
+    set source_domain_cache($key) [lsort -unique $domains]
+}
+
+# A register takes a crossing when anything before its D lies in another
+# clock domain or is an asynchronous input: a synchronizer's first stage,
+# or a register loaded from a word that another clock holds.
+proc takes_crossing {inst async_ports} {
+    set domain [clock_domain $inst]
+    foreach source [source_domains [[$inst findITerm D] getNet] $async_ports] {
+        if {$source ne $domain} { return 1 }
+    }
+    return 0
 }

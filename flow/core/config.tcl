@@ -54,6 +54,11 @@ set min_pin_channel 10.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# SRAM backs that face each other stand at least M4's spacing for wide
+# metal apart, the largest of M1 to M4, since the SRAMs' obstructions fill
+# their outlines. Backs 10 and 20 nm apart left 8 router markers.
+set macro_back_spacing 0.072
+
 # Pins
 set pin_layer M4
 set pin_length 0.192

@@ -97,8 +97,8 @@ proc run_backend_checks {unmatched} {
 
 # Markers left in the router's report of its last iteration, as
 # {all between_blocks}. A marker whose sources are two blocks lies between
-# the obstructions of two SRAMs that the floorplan set nearly back to back,
-# where no wire runs, so routing cannot clear it.
+# the obstructions of two SRAMs, where no wire runs: routing cannot clear
+# it, and only the floorplan can.
 proc count_router_violations {report} {
     if {![file exists $report]} { return {0 0} }
     set file [open $report]
@@ -123,5 +123,5 @@ proc count_router_violations {report} {
 proc report_router_violations {counts} {
     lassign $counts count between_blocks
     puts "Router violations: $count, of which $between_blocks between SRAM obstructions"
-    if {$count > $between_blocks} { check_failed "[expr {$count - $between_blocks}] router violations" }
+    if {$count > 0} { check_failed "$count router violations" }
 }

@@ -95,10 +95,10 @@ foreach group [list $events_out $ring $resets $scan] {
 # each row, west to east: a directory (MY) and its entry table (R0) face each
 # other across the table channel; then each engine is a weight bank (MY) and
 # a state memory (R0) facing the engine's logic across its own channel. Backs
-# abut backs, and the last state memory has its back on the east edge. The
-# fan-in tables and the first half of the engines sit flush north, the
-# fan-out tables and the rest flush south, with the band between them free for
-# the east-west wires.
+# face backs across the spacing of their obstructions, and the last state
+# memory has its back on the east edge. The fan-in tables and the first half
+# of the engines sit flush north, the fan-out tables and the rest flush south,
+# with the band between them free for the east-west wires.
 set srams [find_srams]
 set engines [llength [dict get $srams weight_bank]]
 set per_row [expr {($engines + 1) / 2}]
@@ -158,14 +158,14 @@ set slot_width 0.0
 foreach bank [lrange [dict get $srams weight_bank] 0 0] memory [lrange [dict get $srams state_memory] 0 0] {
     set slot_width [expr {[lindex [macro_size $bank] 0] + [lindex [macro_size $memory] 0]}]
 }
-set engine_channel [expr {($core_width - $engine_x(north)) / $per_row - $slot_width}]
+set engine_channel [expr {($core_width - $engine_x(north)) / $per_row - $slot_width - $macro_back_spacing}]
 puts [format "Floorplan: table channel %.2f um, engine channel %.2f um" $table_channel $engine_channel]
 
 for {set engine 0} {$engine < $engines} {incr engine} {
     set row [expr {$engine < $per_row ? "north" : "south"}]
     set bank [lindex [dict get $srams weight_bank] $engine]
     set memory [lindex [dict get $srams state_memory] $engine]
-    set x [put_macro $bank [snap_up $engine_x($row)] $row MY]
+    set x [put_macro $bank [snap_up [expr {$engine_x($row) + $macro_back_spacing}]] $row MY]
     set memory_x [snap_up [expr {$x + $engine_channel}]]
     set memory_width [lindex [macro_size $memory] 0]
     if {$memory_x + $memory_width > $core_width || ($engine + 1) % $per_row == 0} {

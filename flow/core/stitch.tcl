@@ -61,7 +61,6 @@ proc chain_order {flops start} {
 }
 
 # Flops by clock
-set synchronizers [find_synchronizers $async_inputs]
 set by_domain [dict create]
 foreach inst [$block getInsts] {
     if {[is_scan_flop $inst]} { dict lappend by_domain [clock_domain $inst] $inst }
@@ -70,6 +69,15 @@ dict for {domain flops} $by_domain { puts "Scan flops on $domain: [llength $flop
 foreach domain [dict keys $by_domain] {
     if {$domain ni {clk ring_clk}} { error "scan flops on unexpected clock $domain" }
 }
+
+# Flops that take a crossing
+set crossing [dict create]
+dict for {domain flops} $by_domain {
+    foreach flop $flops {
+        if {[takes_crossing $flop $async_inputs]} { dict set crossing [$flop getName] $domain }
+    }
+}
+puts "Scan flops that take a crossing: [dict size $crossing]"
 
 # Chain split
 # The ring_clk flops fill the last chain alone. The clk flops are cut into
@@ -110,7 +118,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         continue
     }
 
+    # Chain end
+    # The last flop drives scan_out, so it must take no crossing. The flop
+    # nearest the tail that takes none moves to the end.
     set order [chain_order $flops [port_location "scan_in\[$chain\]"]]
+    set end [expr {[llength $order] - 1}]
+    while {$end >= 0 && [dict exists $crossing [[lindex $order $end] getName]]} { incr end -1 }
+    if {$end < 0} { error "every flop of chain $chain takes a crossing" }
+    set last [lindex $order $end]
+    set order [concat [lreplace $order $end $end] [list $last]]
+    puts "Scan chain $chain ends on [$last getName], [expr {[llength $order] - 1 - $end}] flops behind it take a crossing"
+
     set previous [port_net "scan_in\[$chain\]"]
     foreach flop $order {
         [$flop findITerm SI] disconnect
@@ -123,11 +141,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
     $scan_out_port connect $previous
-
-    set last [lindex $order end]
-    if {[dict exists $synchronizers [$last getName]]} {
-        error "chain $chain ends on synchronizer stage [$last getName]"
-    }
     puts $chain_file "chain $chain [clock_domain [lindex $order 0]] [llength $order]"
     foreach flop $order { puts $chain_file [$flop getName] }
     puts "Scan chain $chain: [llength $order] flops on [clock_domain [lindex $order 0]]"
