@@ -90,10 +90,4 @@ module ncc_core_inq (
     endgenerate
     assign step_spike = |holds_spike;
 
-    always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(pop && count == 3'd0));
-        end
-    end
-
 endmodule

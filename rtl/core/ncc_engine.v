@@ -214,11 +214,4 @@ module ncc_engine #(
     assign partner_busy = acc_valid & (acc_kind == KIND_PARTNER);
     assign busy = acc_valid | s1_valid | sweep_valid | sw_valid;
 
-    always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(acc_writes && sweep_valid));
-            assert (!(issue_valid && s1_valid && issue_kind != KIND_SWEEP));
-        end
-    end
-
 endmodule

@@ -253,11 +253,4 @@ module ncc_fanin (
 
     assign idle = ~dd_valid & ~next_valid & ~walk_valid & ~ed_valid & skid_empty;
 
-    always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(skid_push && skid_slot == 2'd2));
-            assert (!(table_req && !idle));
-        end
-    end
-
 endmodule

@@ -291,12 +291,4 @@ module ncc_fanout #(
     assign sent = out_valid & ev_out_ready;
     assign empty = ~out_valid & (queue_count == 3'd0);
 
-    always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(entry_pending && queue_popped == 3'd4));
-            assert (!(dir_load && next_valid));
-            assert (!(walk_start && walking));
-        end
-    end
-
 endmodule

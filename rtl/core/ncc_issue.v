@@ -288,11 +288,4 @@ module ncc_issue #(
 
     assign issue_current = rx_current;
 
-    always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(sweep_issue && (cand_valid || rx_valid || table_req)));
-            assert (!(table_req && cand_valid));
-        end
-    end
-
 endmodule

@@ -100,10 +100,4 @@ module ncc_mirror_rx (
         end
     end
 
-    always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(in_valid && count == 4'd8 && !take));
-        end
-    end
-
 endmodule

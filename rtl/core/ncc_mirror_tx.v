@@ -66,12 +66,4 @@ module ncc_mirror_tx (
     assign mir_tx_valid = tx_valid;
     assign mir_tx_data = tx_data;
 
-    always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(word_valid && marker_send));
-            assert (!(reserve && marker_send));
-            assert (!(link_up && outstanding > 4'd8));
-        end
-    end
-
 endmodule

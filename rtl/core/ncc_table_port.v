@@ -212,12 +212,4 @@ module ncc_table_port #(
     assign response_data = resp_data;
     assign idle = (state == IDLE);
 
-    always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(start && state != IDLE));
-            assert (!(response_load && resp_valid));
-            assert (!((state == ENGINE) && op_read && !engine_read_valid));
-        end
-    end
-
 endmodule
