@@ -46,8 +46,13 @@ Reset of the clk domain alone
   register maps below. SRAM contents (tables, weights, neuron states) are kept.
   A ring write that was accepted by a ring node before ``rst_n`` fell and has
   not been acknowledged is held by the node and performed once the clk domain
-  has left reset, so the register ends with the written value. A ring node does
-  not accept a new frame while its clk domain is in reset.
+  has left reset, so the register ends with the written value. A reset can
+  also begin just after the write was performed, while its acknowledge is
+  still crossing: a node that sees its clk domain in reset within eight
+  ``ring_clk`` cycles after taking an acknowledge performs that write again,
+  with no second frame. A ring node does not accept a new frame while its clk
+  domain is in reset, and sees the clk domain up again 16 ``clk`` cycles after
+  the clk domain's internal reset ends.
 
 Reset of the ring domain alone
   Clears every ring node, its byte count and any frame in it that has not

@@ -77,13 +77,13 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ring node crossing
 # The request and the held command, address and data go from ring_clk into
-# clk, and the acknowledge, the read data and the timed clk reset go back.
+# clk, and the acknowledge, the read data and the clk-ready flag go back.
 # The request and acknowledge pass two-flop synchronizers, and the held
 # words are read only once the synchronized request or acknowledge has risen.
 # Each path is bounded to one core clock so the words settle before use.
 set ring_launch [get_cells {u_ring_node.request* u_ring_node.cross_*}]
 set_max_delay 1176 -ignore_clock_latency -from $ring_launch -to [get_clocks clk]
 set_false_path -hold -from $ring_launch -to [get_clocks clk]
-set core_launch [get_cells {u_ring_node.acknowledge* u_ring_node.read_data* u_reset_sync.timed[1]*}]
+set core_launch [get_cells {u_ring_node.acknowledge* u_ring_node.read_data* u_ring_node.clk_ready*}]
 set_max_delay 1176 -ignore_clock_latency -from $core_launch -to [get_clocks ring_clk]
 set_false_path -hold -from $core_launch -to [get_clocks ring_clk]

@@ -63,6 +63,6 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_valid ring_out_data[
 set ring_launch [get_cells {u_ring_node.request* u_ring_node.cross_*}]
 set_max_delay 10000 -ignore_clock_latency -from $ring_launch -to [get_clocks clk]
 set_false_path -hold -from $ring_launch -to [get_clocks clk]
-set core_launch [get_cells {u_ring_node.acknowledge* u_ring_node.read_data* u_reset_sync.timed[1]*}]
+set core_launch [get_cells {u_ring_node.acknowledge* u_ring_node.read_data* u_ring_node.clk_ready*}]
 set_max_delay 10000 -ignore_clock_latency -from $core_launch -to [get_clocks ring_clk]
 set_false_path -hold -from $core_launch -to [get_clocks ring_clk]

@@ -101,8 +101,8 @@ reason = "asynchronous reset pins, each into its own reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_reset_sync.timed"]
-reason = "ring node request and acknowledge, and the timed clk reset that holds the ring node off, each through a two-flop synchronizer"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.clk_ready"]
+reason = "ring node request and acknowledge, and the flag that holds the ring node off while its clk domain is in reset, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

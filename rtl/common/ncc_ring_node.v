@@ -34,6 +34,8 @@ module ncc_ring_node (
     reg  [1:0]  out_count;
     reg         out_busy;
     reg         request;
+    reg         silent;
+    reg  [2:0]  recent;
     reg         cross_read;
     reg  [7:0]  cross_addr;
     reg  [15:0] cross_data;
@@ -41,16 +43,19 @@ module ncc_ring_node (
     // clk domain state
     reg         acknowledge;
     reg  [15:0] read_data;
+    reg  [3:0]  up_count;
+    reg         clk_ready;
 
     wire        clk_up;
     wire        ack_seen;
+    reg         ack_taken;
     wire        request_seen;
 
     // synchronizers
     ncc_sync_bit #(.RESET_VALUE(1'b0)) u_sync_clk_up (
         .clk   (ring_clk),
         .rst_n (ring_rst_n),
-        .d     (rst_n),
+        .d     (clk_ready),
         .q     (clk_up)
     );
 
@@ -71,7 +76,7 @@ module ncc_ring_node (
     );
 
     // input side
-    wire busy = request | ack_seen;
+    wire busy = request | ack_seen | ack_taken;
 
     assign in_ready = ring_rst_n & clk_up & ~busy & ~held;
 
@@ -91,7 +96,9 @@ module ncc_ring_node (
 
     // output side
     wire out_free = ~out_busy | (out_ready & (out_count == 2'd3));
-    wire response_load = request & ack_seen & out_free;
+    wire response_load = request & ~silent & ack_taken & clk_up & out_free;
+    wire silent_done = request & silent & ack_taken & clk_up;
+    wire redo = ~request & (recent != 3'd0) & ~clk_up;
     wire forward_load = frame_valid & ~perform & out_free & ~response_load;
     wire start = frame_valid & perform;
 
@@ -143,14 +150,42 @@ module ncc_ring_node (
             out_frame <= {out_frame[23:0], 8'h00};
     end
 
-    // crossing request
+    // The acknowledge passes one more flop before it is taken, so that a clk
+    // reset which begins before the write is performed, or just after, has
+    // reached clk_up first. The write is then performed again after the reset
+    // and only that acknowledge is taken.
     always @(posedge ring_clk) begin
         if (!ring_rst_n)
+            ack_taken <= 1'b1;
+        else
+            ack_taken <= ack_seen;
+    end
+
+    // crossing request
+    //
+    // A clk reset can begin just after a write has been performed, before the
+    // node has seen it. If the node sees the clk domain in reset within eight
+    // cycles of taking an acknowledge, it performs the same write again, with
+    // no second frame, so the register ends with the written value.
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
             request <= 1'b0;
-        else if (start)
-            request <= 1'b1;
-        else if (response_load)
-            request <= 1'b0;
+            silent <= 1'b0;
+            recent <= 3'd0;
+        end else begin
+            if (start | redo)
+                request <= 1'b1;
+            else if (response_load | silent_done)
+                request <= 1'b0;
+            if (redo)
+                silent <= 1'b1;
+            else if (silent_done)
+                silent <= 1'b0;
+            if (response_load)
+                recent <= 3'd7;
+            else if (recent != 3'd0)
+                recent <= recent - 3'd1;
+        end
     end
 
     // The crossing registers have no reset, so a write that has started to
@@ -178,6 +213,19 @@ module ncc_ring_node (
             acknowledge <= 1'b0;
         else
             acknowledge <= request_seen;
+    end
+
+    // The clk domain reads as up only 16 cycles after its reset ends, so that
+    // even the shortest reset is seen in ring_clk, and a request still high
+    // has been performed again by then.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            up_count <= 4'd0;
+            clk_ready <= 1'b0;
+        end else if (!clk_ready) begin
+            up_count <= up_count + 4'd1;
+            clk_ready <= (up_count == 4'd15);
+        end
     end
 
     always @(posedge clk) begin
