@@ -436,7 +436,7 @@ class cluster_bench;
     model.quiet();
   endtask
 
-  // Mesh traffic helpers
+  // Mesh traffic tasks
   function automatic int next_serial();
     serial = (serial + 1) & 32'h007fffff;
     return serial;
