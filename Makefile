@@ -13,7 +13,9 @@ CLUSTER := $(BUILD)/ncc_cluster
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: tools-present views-core all floorplan-cluster place-cluster stitch-cluster bumps-cluster check-cluster-floorplan synth-core synth-cluster floorplan-core place-core stitch-core \
+.PHONY: cts-core route-core eco-core finish-core gds-core picture-core signoff-core check-hold check-hold-selftest
+.PHONY: tools-present views-core all floorplan-cluster place-cluster stitch-cluster htree-cluster cts-cluster \
+        route-cluster finish-cluster gds-cluster signoff-cluster bumps-cluster check-cluster-floorplan synth-core synth-cluster floorplan-core place-core stitch-core \
         equiv-synth equiv-core check-floorplan check-slvt \
         design-core design-cluster early-core early-cluster \
         signoff-design signoff-early signoff test clean FORCE
@@ -37,6 +39,7 @@ CLUSTER_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/spine/*.v)) rtl/ncc_cluster.v
 # synthesis
 CORE_NETLIST := $(CORE)/synth/ncc_core.v
 CORE_SDC := sdc/ncc_core.sdc
+CORE_SHIFT_SDC := sdc/ncc_core_shift.sdc
 CLUSTER_NETLIST := $(CLUSTER)/synth/ncc_cluster.v
 CLUSTER_SDC := sdc/ncc_cluster.sdc
 CORE_VIEW := $(wildcard $(CORE)/views/ncc_core_slow.lib)
@@ -61,16 +64,18 @@ synth-cluster: $(CLUSTER_NETLIST)
 # stage before it, and writes its own database and DEF.
 CORE_VIEWS := $(CORE)/views
 CORE_LAYOUT := CORE_NETLIST=$(CORE_NETLIST) CORE_SDC=$(CORE_SDC) CORE_RESULTS=$(CORE)
-LAYOUT_SETTINGS := $(wildcard flow/core/config.tcl flow/common/*.tcl)
+LAYOUT_SETTINGS := $(wildcard flow/core/config.tcl flow/core/figures.tcl flow/common/*.tcl)
 
-# $(call core_stage,STAGE,INPUT_DB)
+# A stage's results take its own name unless RESULT names them. The stages
+# behind the clock tree time the shift mode too.
+# $(call core_stage,STAGE,INPUT_DB[,RESULT])
 define core_stage
-$(CORE)/$(1).sha256: $(2) FORCE
-	$$(call checksum,$$@,$(2) $(CORE_SDC) flow/core/$(1).tcl $(LAYOUT_SETTINGS),$$(TOOL_VERSIONS))
+$(CORE)/$(or $(3),$(1)).sha256: $(2) FORCE
+	$$(call checksum,$$@,$(2) $(CORE_SDC) $(CORE_SHIFT_SDC) flow/core/$(1).tcl $(LAYOUT_SETTINGS),$$(TOOL_VERSIONS))
 
-$(CORE)/$(1).odb: $(CORE)/$(1).sha256
+$(CORE)/$(or $(3),$(1)).odb: $(CORE)/$(or $(3),$(1)).sha256
 	@mkdir -p $(CORE)/logs
-	$(CORE_LAYOUT) IN_DB=$(2) OUT_DB=$(CORE)/$(1).odb OUT_DEF=$(CORE)/$(1).def OUT_NETLIST=$(CORE)/$(1).v \
+	$(CORE_LAYOUT) IN_DB=$(2) OUT_DB=$(CORE)/$(or $(3),$(1)).odb OUT_DEF=$(CORE)/$(or $(3),$(1)).def OUT_NETLIST=$(CORE)/$(or $(3),$(1)).v \
 	$$(call layout,flow/core/$(1).tcl,$(CORE)/logs/$(1).log)
 endef
 
@@ -79,16 +84,32 @@ $(eval $(call core_stage,pdn,$(CORE)/floorplan.odb))
 $(eval $(call core_stage,scan_swap,$(CORE)/pdn.odb))
 $(eval $(call core_stage,place,$(CORE)/scan_swap.odb))
 $(eval $(call core_stage,stitch,$(CORE)/place.odb))
+$(eval $(call core_stage,cts,$(CORE)/stitch.odb))
+$(eval $(call core_stage,route,$(CORE)/cts.odb))
+$(eval $(call core_stage,eco,$(CORE)/route.odb))
+$(eval $(call core_stage,finish,$(CORE)/eco.odb,final))
 
-# core views for the cluster, one corner a session
+# The finish stage extracts the final layout for the views.
+$(CORE)/final.spef: $(CORE)/final.odb
+
+# core GDS: the kit's cells merged under the final DEF
+$(CORE)/final.gds: $(CORE)/final.odb flow/core/gds.py
+	DEF=$(CORE)/final.def GDS=$@ klayout -zz -r flow/core/gds.py > $(CORE)/logs/gds.log 2>&1 || { tail -20 $(CORE)/logs/gds.log; exit 1; }
+
+# The picture is of the routed core before the fillers, which would hide the cells.
+runs/ncc_core_routed.png: $(CORE)/eco.odb flow/common/picture.tcl
+	DEF=$(abspath $(CORE)/eco.def) PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/common/picture.tcl > $(CORE)/logs/picture.log 2>&1 || { tail -20 $(CORE)/logs/picture.log; exit 1; }
+
+# core views for the cluster, one corner a session, from the routed core
 # $(call core_view,CORNER,ROLE[,NAME=VALUE])
 define core_view
-$(CORE_VIEWS)/ncc_core_$(2).sha256: $(CORE)/stitch.odb FORCE
-	$$(call checksum,$$@,$(CORE)/stitch.odb $(CORE_SDC) flow/core/abstract.tcl $(LAYOUT_SETTINGS),$$(TOOL_VERSIONS))
+$(CORE_VIEWS)/ncc_core_$(2).sha256: $(CORE)/final.odb FORCE
+	$$(call checksum,$$@,$(CORE)/final.odb $(CORE)/final.spef $(CORE_SDC) flow/core/abstract.tcl $(LAYOUT_SETTINGS),$$(TOOL_VERSIONS))
 
 $(CORE_VIEWS)/ncc_core_$(2).lib: $(CORE_VIEWS)/ncc_core_$(2).sha256
 	@mkdir -p $(CORE)/logs
-	$(CORE_LAYOUT) IN_DB=$(CORE)/stitch.odb VIEW_CORNER=$(1) OUT_LIB=$$@ $(3) \
+	$(CORE_LAYOUT) IN_DB=$(CORE)/final.odb SPEF=$(CORE)/final.spef VIEW_CORNER=$(1) OUT_LIB=$$@ $(3) \
 	$$(call layout,flow/core/abstract.tcl,$(CORE)/logs/views_$(2).log)
 endef
 
@@ -104,10 +125,10 @@ views-core: $(CORE_VIEWS)/ncc_core.lef $(CORE_VIEWS)/ncc_core_slow.lib $(CORE_VI
 CLUSTER_LAYOUT := CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_RESULTS=$(CLUSTER) CORE_VIEWS=$(CORE_VIEWS)
 CLUSTER_SETTINGS := $(wildcard flow/cluster/config.tcl flow/cluster/cores.tcl flow/common/*.tcl)
 
-# $(call cluster_stage,STAGE,INPUT_DB)
+# $(call cluster_stage,STAGE,INPUT_DB[,MORE_INPUTS])
 define cluster_stage
 $(CLUSTER)/$(1).sha256: $(2) FORCE
-	$$(call checksum,$$@,$(2) $(CLUSTER_SDC) $(CORE_VIEWS)/ncc_core.lef $(CORE_VIEWS)/ncc_core_slow.lib flow/cluster/$(1).tcl $(CLUSTER_SETTINGS),$$(TOOL_VERSIONS))
+	$$(call checksum,$$@,$(2) $(CLUSTER_SDC) $(CORE_VIEWS)/ncc_core.lef $(CORE_VIEWS)/ncc_core_slow.lib flow/cluster/$(1).tcl $(CLUSTER_SETTINGS) $(3),$$(TOOL_VERSIONS))
 
 $(CLUSTER)/$(1).odb: $(CLUSTER)/$(1).sha256
 	@mkdir -p $(CLUSTER)/logs
@@ -125,6 +146,45 @@ floorplan-cluster: $(CLUSTER)/floorplan.odb
 place-cluster: $(CLUSTER)/place.odb
 stitch-cluster: $(CLUSTER)/stitch.odb
 
+# cluster clock tree, routing and finish, timed at SS and FF
+CLUSTER_CLOCK := flow/cluster/clock.tcl flow/cluster/corners.tcl $(CORE_VIEWS)/ncc_core_fast.lib
+
+$(eval $(call cluster_stage,htree,$(CLUSTER)/stitch.odb,$(CLUSTER_CLOCK)))
+$(eval $(call cluster_stage,cts,$(CLUSTER)/htree.odb,$(CLUSTER_CLOCK)))
+$(eval $(call cluster_stage,route,$(CLUSTER)/cts.odb,$(CLUSTER_CLOCK)))
+
+# The finish stage writes the final database, DEF and netlist that sign-off
+# reads. Its rule is expanded here, like the stages above, so that the
+# settings are those of this section.
+define cluster_finish
+$(CLUSTER)/final.sha256: $(CLUSTER)/route.odb FORCE
+	$$(call checksum,$$@,$(CLUSTER)/route.odb $(CLUSTER_SDC) $(CORE_VIEWS)/ncc_core.lef $(CORE_VIEWS)/ncc_core_slow.lib flow/cluster/finish.tcl $(CLUSTER_SETTINGS) $(CLUSTER_CLOCK),$$(TOOL_VERSIONS))
+
+$(CLUSTER)/final.odb: $(CLUSTER)/final.sha256
+	@mkdir -p $(CLUSTER)/logs
+	$(CLUSTER_LAYOUT) IN_DB=$(CLUSTER)/route.odb OUT_DB=$(CLUSTER)/final.odb OUT_DEF=$(CLUSTER)/final.def OUT_NETLIST=$(CLUSTER)/final.v \
+	$$(call layout,flow/cluster/finish.tcl,$(CLUSTER)/logs/finish.log)
+endef
+
+$(eval $(cluster_finish))
+
+# The core's own GDS goes in once it exists; until then its cells are
+# written from the abstract alone.
+CORE_GDS := $(wildcard $(CORE)/final.gds)
+
+$(CLUSTER)/final.gds: $(CLUSTER)/final.odb flow/cluster/gds_merge.py $(CORE_GDS)
+	DEF=$(CLUSTER)/final.def GDS=$@ CORE_LEF=$(CORE_VIEWS)/ncc_core.lef CORE_GDS="$(CORE_GDS)" \
+	    klayout -zz -r flow/cluster/gds_merge.py > $(CLUSTER)/logs/gds.log 2>&1 || { tail -20 $(CLUSTER)/logs/gds.log; exit 1; }
+
+htree-cluster: $(CLUSTER)/htree.odb
+cts-cluster: $(CLUSTER)/cts.odb
+route-cluster: $(CLUSTER)/route.odb
+finish-cluster: $(CLUSTER)/final.odb
+gds-cluster: $(CLUSTER)/final.gds
+
+signoff-cluster: $(CLUSTER)/final.gds
+	signoff run signoff/ncc_cluster.toml
+
 bumps-cluster: $(CLUSTER)/pdn.odb
 	IN_DB=$(CLUSTER)/pdn.odb $(call layout,flow/cluster/bumps.tcl,$(CLUSTER)/logs/bumps.log)
 
@@ -134,6 +194,21 @@ check-cluster-floorplan: $(CLUSTER)/stitch.odb
 floorplan-core: $(CORE)/floorplan.odb
 place-core: $(CORE)/place.odb
 stitch-core: $(CORE)/stitch.odb
+cts-core: $(CORE)/cts.odb
+route-core: $(CORE)/route.odb
+eco-core: $(CORE)/eco.odb
+finish-core: $(CORE)/final.odb
+gds-core: $(CORE)/final.gds
+picture-core: runs/ncc_core_routed.png
+
+signoff-core: $(CORE)/final.gds
+	signoff run signoff/ncc_core.toml
+
+check-hold: $(CORE)/final.odb
+	python3 checks/hold_share.py $(CORE)/final.def
+
+check-hold-selftest:
+	python3 checks/hold_share.py --self-test
 
 # equivalence with the RTL
 equiv-synth: $(CORE_NETLIST)
@@ -171,7 +246,7 @@ signoff:
 	signoff run signoff/ncc_cluster.toml
 
 # CI: every step runs, and the summary line counts them
-TEST_STEPS := design-core design-cluster stitch-core equiv-core early-core early-cluster check-floorplan check-slvt
+TEST_STEPS := design-core design-cluster stitch-core equiv-core early-core early-cluster check-floorplan check-slvt check-hold-selftest
 
 test:
 	@passed=0; failed=0; \
@@ -192,3 +267,131 @@ clean:
 	rm -rf $(CORE) $(CLUSTER) $(BUILD)/signoff
 
 FORCE:
+
+# own checks
+# Flat timing, the clock tree, the shares, scan shift and four-state runs.
+# Each check's -selftest target passes only if the check fails on its bad
+# input under tests/cases.
+CHECKS := $(BUILD)/checks
+FLAT := $(CHECKS)/flat
+SCAN := $(CHECKS)/scan
+XCHECK := $(CHECKS)/xcheck
+SRAM_MODELS := models/fakeram_256x64.v models/fakeram7_256x32.v models/fakeram7_128x64.v models/fakeregfile_64x64.v
+
+# Each level is taken from the best data that it has: sign-off's layout and
+# extraction, else the flow's routed netlist and extraction, else the
+# placed netlist with parasitics estimated from placement.
+level_source = $(if $(wildcard $(BUILD)/signoff/$(1)/layout/final.v),signoff,$(if $(wildcard $(BUILD)/$(1)/final.v),routed,placed))
+level_netlist = $(or $(wildcard $(BUILD)/signoff/$(1)/layout/final.v),$(wildcard $(BUILD)/$(1)/final.v),$(BUILD)/$(1)/stitch.v)
+# $(call flat_spef,LEVEL,CORNER)
+flat_spef = $(if $(filter signoff,$(call level_source,$(1))),$(BUILD)/signoff/$(1)/parasitics/$(2).spef,$(if $(filter routed,$(call level_source,$(1))),$(BUILD)/$(1)/final.spef,$(FLAT)/$(1)_placed.spef))
+
+CORE_SOURCE := $(call level_source,ncc_core)
+CLUSTER_SOURCE := $(call level_source,ncc_cluster)
+FLAT_CORE_NETLIST := $(call level_netlist,ncc_core)
+FLAT_CLUSTER_NETLIST := $(call level_netlist,ncc_cluster)
+FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT)/$(mode)_$(corner).txt))
+FLAT_SPEFS := $(sort $(foreach corner,SS FF,$(call flat_spef,ncc_core,$(corner)) $(call flat_spef,ncc_cluster,$(corner))))
+
+$(FLAT)/%_placed.spef: $(BUILD)/%/stitch.def checks/placed_parasitics.tcl
+	@mkdir -p $(FLAT)
+	LEVEL=$(subst ncc_,,$*) IN_DEF=$< OUT_SPEF=$@ $(call layout,checks/placed_parasitics.tcl,$(FLAT)/$*_placed.log)
+
+$(FLAT_SESSIONS): $(FLAT)/%.txt: $(FLAT_CORE_NETLIST) $(FLAT_CLUSTER_NETLIST) $(FLAT_SPEFS) checks/flat_timing.tcl $(wildcard sdc/*.sdc)
+	@mkdir -p $(FLAT)
+	@rm -f $@
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) OUT=$@ \
+	CORE_SOURCE=$(CORE_SOURCE) CLUSTER_SOURCE=$(CLUSTER_SOURCE) \
+	CORE_NETLIST=$(FLAT_CORE_NETLIST) CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) \
+	CORE_SPEF=$(call flat_spef,ncc_core,$(lastword $(subst _, ,$*))) \
+	CLUSTER_SPEF=$(call flat_spef,ncc_cluster,$(lastword $(subst _, ,$*))) \
+	$(call layout,checks/flat_timing.tcl,$(FLAT)/$*.log)
+
+# A session that hangs counts as failed.
+$(FLAT_SESSIONS) $(FLAT)/ncc_core_placed.spef $(FLAT)/ncc_cluster_placed.spef: LAYPNR := timeout 1800 $(LAYPNR)
+
+check-flat: $(FLAT_SESSIONS)
+	python3 checks/flat_check.py timing $(FLAT) --report $(FLAT)/timing.rpt
+
+check-clocks: $(FLAT)/func_SS.txt $(FLAT)/func_FF.txt
+	python3 checks/flat_check.py clocks $(FLAT) --report $(FLAT)/clocks.rpt
+
+check-flat-selftest:
+	checks/expect_failure.sh 'flat_core_to_core_hold;port_budgets: ev_in_ready' python3 checks/flat_check.py timing tests/cases/flat_timing_bad
+
+check-clocks-selftest:
+	checks/expect_failure.sh 'clock_taps' python3 checks/flat_check.py clocks tests/cases/clock_skewed_tap
+
+# shares, on the routed layout where there is one
+CORE_CHECKED_DEF := $(or $(wildcard $(CORE)/final.def),$(CORE)/stitch.def)
+CLUSTER_CHECKED_DEF := $(or $(wildcard $(CLUSTER)/final.def),$(CLUSTER)/stitch.def)
+
+check-shares: $(CORE_CHECKED_DEF) $(CLUSTER_CHECKED_DEF)
+	python3 checks/shares.py --core $(CORE_CHECKED_DEF) --cluster $(CLUSTER_CHECKED_DEF)
+
+check-shares-selftest:
+	checks/expect_failure.sh 'hold_share;slvt_share' python3 checks/shares.py --core tests/cases/shares_hold_bad.def --parts hold,slvt
+
+# scan shift through every chain of both levels
+SCAN_CORE_NETLIST := $(FLAT_CORE_NETLIST)
+SCAN_CLUSTER_NETLIST := $(FLAT_CLUSTER_NETLIST)
+
+$(SCAN)/asap7_cells.v: checks/sim_cells.sh
+	checks/sim_cells.sh $@
+
+# $(call scan_run,NAME,FILES,PLUSARGS)
+define scan_run
+@mkdir -p $(SCAN)
+@printf '%s\n' $(SCAN)/asap7_cells.v $(2) tb/scan/scan_shift.sv tb/scan/$(1)_scan_tb.sv $(3) > $(SCAN)/$(1).f
+$(call simulate,$(SCAN)/$(1).f,$(1)_scan_tb,1) > $(SCAN)/$(1).log 2>&1 || { grep -E '^(FAIL|FATAL|scan shift)|error' $(SCAN)/$(1).log | head -20; exit 1; }
+@grep -E '^(FAIL|scan shift)' $(SCAN)/$(1).log
+@grep -q '^scan shift: [0-9]* passed, 0 failed' $(SCAN)/$(1).log
+endef
+
+scan-sim-core: $(SCAN)/asap7_cells.v $(SCAN_CORE_NETLIST) $(CORE)/scan_chains.txt
+	$(call scan_run,ncc_core,$(SRAM_MODELS) $(SCAN_CORE_NETLIST),+core_chains=$(CORE)/scan_chains.txt)
+
+scan-sim-cluster: $(SCAN)/asap7_cells.v $(SCAN_CORE_NETLIST) $(SCAN_CLUSTER_NETLIST) $(CORE)/scan_chains.txt $(CLUSTER)/scan_chains.txt
+	$(call scan_run,ncc_cluster,$(SRAM_MODELS) $(SCAN_CORE_NETLIST) $(SCAN_CLUSTER_NETLIST),+core_chains=$(CORE)/scan_chains.txt +cluster_chains=$(CLUSTER)/scan_chains.txt)
+
+scan-sim: scan-sim-core scan-sim-cluster
+
+scan-sim-core scan-sim-cluster scan-sim-selftest xcheck-core xcheck-cluster xcheck-selftest: POPPY := timeout 900 $(POPPY)
+
+scan-sim-selftest: $(SCAN)/asap7_cells.v
+	@printf '%s\n' $(SCAN)/asap7_cells.v tests/cases/scan_broken_link.v tb/scan/scan_shift.sv tb/scan/ncc_core_scan_tb.sv \
+	    +core_chains=tests/cases/scan_broken_link_chains.txt > $(SCAN)/selftest.f
+	checks/expect_failure.sh 'FAIL chain 2: 3 flops listed, scan_out follows scan_in after 2 shifts' \
+	    $(call simulate,$(SCAN)/selftest.f,ncc_core_scan_tb,1)
+
+# four-state runs of the RTL through reset
+XCHECK_BENCH := tb/xcheck/xcheck_results.sv tb/xcheck/known_after_reset.sv
+
+# $(call xcheck_run,NAME,FILES)
+define xcheck_run
+@mkdir -p $(XCHECK)
+@printf '%s\n' $(2) $(XCHECK_BENCH) tb/xcheck/$(1)_xcheck_tb.sv > $(XCHECK)/$(1).f
+$(call simulate,$(XCHECK)/$(1).f,$(1)_xcheck_tb,1) > $(XCHECK)/$(1).log 2>&1 || { grep -E '^(FAIL|FATAL|xcheck)|error' $(XCHECK)/$(1).log | head -20; exit 1; }
+@grep -E '^(FAIL|xcheck)|known from' $(XCHECK)/$(1).log
+@grep -q '^xcheck $(1): 1 passed, 0 failed' $(XCHECK)/$(1).log
+endef
+
+xcheck-core:
+	$(call xcheck_run,ncc_core,$(CORE_RTL) $(SRAM_MODELS))
+
+xcheck-cluster:
+	$(call xcheck_run,ncc_cluster,$(sort $(CORE_RTL) $(CLUSTER_RTL)) $(SRAM_MODELS))
+
+xcheck: xcheck-core xcheck-cluster
+
+xcheck-selftest:
+	@mkdir -p $(XCHECK)
+	@printf '%s\n' tests/cases/xcheck_unreset_core.v $(XCHECK_BENCH) tb/xcheck/ncc_core_xcheck_tb.sv > $(XCHECK)/selftest.f
+	checks/expect_failure.sh 'FAIL ev_out_valid' $(call simulate,$(XCHECK)/selftest.f,ncc_core_xcheck_tb,1)
+
+own-checks: check-flat check-clocks check-shares scan-sim xcheck
+own-checks-selftest: check-flat-selftest check-clocks-selftest check-shares-selftest scan-sim-selftest xcheck-selftest
+
+.PHONY: check-flat check-clocks check-shares scan-sim scan-sim-core scan-sim-cluster xcheck xcheck-core xcheck-cluster \
+        own-checks own-checks-selftest check-flat-selftest check-clocks-selftest check-shares-selftest \
+        scan-sim-selftest xcheck-selftest

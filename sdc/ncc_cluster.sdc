@@ -42,8 +42,8 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_valid ring_out_data[
 # Chains 0 to 5 are the spine's, then eight for each core. The last of each
 # group (5, 13, 21 .. 69) holds the ring_clk flops. Each scan port is timed on
 # the clock of its own chain. Nothing samples the scan ports while scan_en is
-# 0, so in this mode they only need to settle within the cycle; the shift
-# mode holds them to its own budget.
+# 0, so in this mode they are given only 50 ps outside the cluster; the
+# shift mode holds them to its own budget.
 set ring_chains {5 13 21 29 37 45 53 61 69}
 set clk_chains {}
 for {set chain 0} {$chain < 70} {incr chain} {
@@ -53,13 +53,13 @@ set scan_inputs [get_ports [lmap chain $clk_chains { string cat scan_in\[ $chain
 set scan_outputs [get_ports [lmap chain $clk_chains { string cat scan_out\[ $chain \] }]]
 set ring_scan_inputs [get_ports [lmap chain $ring_chains { string cat scan_in\[ $chain \] }]]
 set ring_scan_outputs [get_ports [lmap chain $ring_chains { string cat scan_out\[ $chain \] }]]
-set_input_delay {*}$core_clock -max 0 $scan_inputs
+set_input_delay {*}$core_clock -max 50 $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max 0 $scan_outputs
+set_output_delay {*}$core_clock -max 50 $scan_outputs
 set_output_delay {*}$core_clock -min 0 $scan_outputs
-set_input_delay {*}$ring_clock -max 0 $ring_scan_inputs
+set_input_delay {*}$ring_clock -max 50 $ring_scan_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_scan_inputs
-set_output_delay {*}$ring_clock -max 0 $ring_scan_outputs
+set_output_delay {*}$ring_clock -max 50 $ring_scan_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_scan_outputs
 
 # reset pins

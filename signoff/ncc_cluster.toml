@@ -17,12 +17,12 @@ name = "shift"
 sdc = ["sdc/ncc_cluster_shift.sdc"]
 
 # Nothing samples the scan ports while scan_en is 0, so the functional mode
-# only asks them to settle within the cycle.
+# gives them only 50 ps outside the cluster.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -57,6 +57,14 @@ model = ["models/fakeram7_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+
+# The cores' reset pins lead to the reset synchronizers inside each hardened
+# core, which the core's own sign-off judges as crossings.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core_*"]
+reason = "each hardened core synchronizes both resets in its own ncc_reset_sync, judged by the core's own sign-off"
 
 # clock-domain crossings of the spine
 [[crossing]]

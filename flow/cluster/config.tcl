@@ -100,6 +100,7 @@ set bump_point_step 2.0
 # Routing
 set signal_layers M1-M7
 set clock_wire_layer M5
+set htree_layers M6-M7
 
 # Placement
 set place_density 0.55
@@ -115,5 +116,51 @@ set core_chain_order {u_core_l0 u_core_l1 u_core_l2 u_core_l3 u_core_r0 u_core_r
 set core_scan_chains 8
 set async_inputs {rst_n ring_rst_n}
 set scan_inverter INVx2_ASAP7_75t_R
-set scan_en_buffer BUFx4_ASAP7_75t_R
+# With BUFx4 the scan_en tree left three inputs at 0.33 ns, over the
+# 0.32 ns limit, behind its buffers of 16 loads.
+set scan_en_buffer BUFx6f_ASAP7_75t_R
 set scan_en_fanout 24
+set scan_en_trunk_step 100.0
+
+# Clock H-tree
+# One buffer cell at every node of the tree, so that each branch has the same
+# delay. The trunk buffer stands this far north of the clk pin, clear of the
+# south mesh output fence. A repeater halfway up the trunk made the routed
+# taps 9 ps later, so the trunk has none.
+set htree_buffer BUFx16f_ASAP7_75t_R
+set htree_leaf_buffer BUFx12f_ASAP7_75t_R
+set htree_trunk_clearance 10.0
+
+# The tree's nets get twice the spacing at the least width. Twice the width
+# is no legal width on M2 to M7, whose width tables step from 0.032 to
+# 0.16 um on M6 and M7, and the 0.16 um trunk spread the taps by 9 ps against
+# 2 ps at the least width, since its capacitance grows faster than its
+# resistance falls over these lengths.
+set htree_rule htree_spaced
+set htree_rule_spacing *2
+
+# Clock tree below the taps
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_max_skew 20
+set cts_delay_buffer BUFx4_ASAP7_75t_R
+set gate_fanout_limit 12
+
+# Repair after the tree
+set port_buffer BUFx4_ASAP7_75t_R
+set hold_corner FF
+set hold_margin 10
+# HB4xp67 stays barred: where hold repair chained it, its input pin left M1
+# corner-spacing violations that detailed routing could not clear.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+
+# Routing and fill
+set route_adjustment 0.25
+set route_time_limit 2400
+# Fill of each flavour, since a gap beside an LVT cell needs LVT fill.
+set fill_cells {}
+foreach flavour {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

@@ -93,6 +93,45 @@ set scan_en [port_net scan_en]
 puts "scan_en: [unbuffer $scan_en] buffers of placement removed"
 build_scan_en_tree $scan_en $scan_en_buffer $scan_en_fanout
 
+# The tree gives each buffer and its net one name, which a netlist cannot
+# hold, so the nets take scan_en_net_ instead.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string match scan_en_tree_* $name]} { $net rename scan_en_net_[string range $name 13 end] }
+}
+
+# scan_en trunk
+# The top of the tree spreads over the whole height of the spine, so one
+# wire from the pin reached its far buffers with an 0.84 ns edge. A chain of
+# repeaters runs north from the pin instead, and each drives the tree
+# buffers in its own band.
+lassign [port_location scan_en] pin_x pin_y
+set step [dbu $scan_en_trunk_step]
+set bands [dict create]
+foreach iterm [$scan_en getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [location [$iterm getInst]] x y
+    dict lappend bands [expr {($y - $pin_y) / $step}] $iterm
+}
+set previous $scan_en
+set master [[ord::get_db] findMaster $scan_en_buffer]
+for {set band 0} {$band <= [tcl::mathfunc::max {*}[dict keys $bands]]} {incr band} {
+    set repeater [odb::dbInst_create $block $master scan_en_trunk_$band]
+    set net [odb::dbNet_create $block scan_en_trunk_net_$band]
+    [$repeater findITerm A] connect $previous
+    [$repeater findITerm Y] connect $net
+    $repeater setLocation $pin_x [expr {$pin_y + $band * $step + $step / 2}]
+    $repeater setPlacementStatus PLACED
+    if {[dict exists $bands $band]} {
+        foreach iterm [dict get $bands $band] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    set previous $net
+}
+puts "scan_en trunk: $band repeaters every $scan_en_trunk_step um"
+
 # Placement with the chains
 global_connect
 global_placement -incremental -timing_driven -density $place_density
