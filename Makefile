@@ -221,16 +221,19 @@ equiv-core: $(CORE)/stitch.odb
 check-floorplan: $(CORE)/stitch.odb
 	python3 checks/floorplan_check.py $(CORE)/stitch.def
 
+check-floorplan-selftest:
+	python3 checks/floorplan_check.py --self-test
+
 check-slvt: $(CORE)/stitch.odb $(CLUSTER_NETLIST)
 	python3 checks/vt_share.py $(CORE)/stitch.def
 	python3 checks/vt_share.py $(CLUSTER_NETLIST)
 
 # sign-off
 design-core:
-	signoff run signoff/ncc_core.toml --only lock,design,bench
+	signoff run signoff/ncc_core.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ncc_core.design
 
 design-cluster:
-	signoff run signoff/ncc_cluster.toml --only lock,design,bench
+	signoff run signoff/ncc_cluster.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ncc_cluster.design
 
 early-core: $(CORE)/stitch.odb
 	signoff run signoff/ncc_core.toml --early $(CORE)/stitch.def
@@ -246,7 +249,7 @@ signoff:
 	signoff run signoff/ncc_cluster.toml
 
 # CI: every step runs, and the summary line counts them
-TEST_STEPS := design-core design-cluster stitch-core equiv-core early-core early-cluster check-floorplan check-slvt check-hold-selftest
+TEST_STEPS := design-core design-cluster stitch-core equiv-core early-core early-cluster check-floorplan check-floorplan-selftest check-slvt own-checks-selftest check-hold-selftest
 
 test:
 	@passed=0; failed=0; \
