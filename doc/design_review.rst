@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and reported the faults they could show. A second reading
-of the plan added cases R2-1 to R2-5. Each row gives the failing case, its
+of the plan added cases R2-1 to R2-5, and the protocol models added M-1 and
+M-2. Each row gives the failing case, its
 severity, the fix now in the Interface specification or the design plan, and
 the test or run that covers it. Bench runs are named as ``level:run``.
 
@@ -26,8 +27,8 @@ the test or run that covers it. Bench runs are named as ``level:run``.
        word written one cycle earlier, and takes the younger match. Sweep
        writes, mirror words and table writes join the compare. The state
        memory model returns the old word.
-     - ncc_core:forward (distances 1, 2, 3, local and mirror, across the
-       sweep)
+     - ncc_core:forwarding (distances 1, 2, 3, local and mirror, across
+       the sweep); model/core_pipeline.m
    * - DR-2
      - During fan-out walks, a table read at r1 needs ``ev_out``, which is
        full of r1's own walk; r1's input stops, the distributor waits, the
@@ -36,7 +37,7 @@ the test or run that covers it. Bench runs are named as ``level:run``.
      - A one-entry response register beside the output queue, so input
        never waits on output. One read outstanding per core; a read that
        finds the register busy is dropped and counted.
-     - ncc_core:tables, ncc_cluster:tables
+     - ncc_core:table_reads, ncc_cluster:read_walk
    * - DR-3
      - Markers were not credited, so the link stopped after four steps; two
        partners sending partner-bound items both filled their queues behind
@@ -45,7 +46,8 @@ the test or run that covers it. Bench runs are named as ``level:run``.
      - Every word taken off the queue counts, markers included. Credits are
        reserved before issue, received words take the engine slot first,
        and the queue and credits are eight.
-     - ncc_core:mirror, ncc_cluster:mirror
+     - ncc_core:mirror_credits, ncc_cluster:mirror;
+       model/step_protocol.m
    * - DR-4
      - Source (0,0), region x 2..3, y 2..3: XY to (2,2) then needs an X hop
        after Y hops to reach (3,2) and (3,3), which breaks the deadlock
@@ -62,14 +64,15 @@ the test or run that covers it. Bench runs are named as ``level:run``.
      - Valid and ready on every ring hop, ready low in reset and while the
        crossing is busy; the crossing's address and data registers are not
        reset.
-     - ncc_core:ring, ncc_cluster:ring
+     - ncc_core:ring_resets, ncc_cluster:ring_reset
    * - DR-6
      - Spikes between cores of one cluster never cross its ports, so the host
        cannot tell when a step's spikes have all been accepted.
      - high
      - Idle flags and packet counters on every ring node, with a stated
        host contract (two equal reads of all nine nodes).
-     - ncc_cluster:steps (ticks on status, an early tick counted)
+     - ncc_cluster:tick (ticks on status, an early tick counted);
+       model/step_protocol.m
    * - DR-7
      - The second half of a table write to bank word 17 arrives while earlier
        spikes still read the bank, and either steals a cycle or changes a
@@ -77,28 +80,29 @@ the test or run that covers it. Bench runs are named as ``level:run``.
      - medium
      - Table writes go down the pipeline in order with the spikes and take
        their engine's weight-read or state-write slot for one cycle.
-     - ncc_core:tables
+     - ncc_core:table_writes
    * - DR-8
      - An outline sized from synthesized area, (3,700 + 5,510) / 0.56, reads
        59 to 63% once scan, the tree and repair are in.
      - medium
      - The outline is sized from the projected routed area, 165 x 110 um,
        and frozen from the first routed run.
-     - floorplan check; routed utilization in runs/
+     - floorplan check; routed utilization 54.5% (runs/ncc_core_route.rst)
    * - DR-9
      - About 1,100 SRAM inputs need 50 ps of hold; buffers alone pass the 8%
        hold-buffer limit.
      - medium
      - HB delay cells allowed for hold repair, state memory mask tied in the
        wrapper, hold area carried in the outline.
-     - hold-buffer share script after the first routed core
+     - hold-buffer share script: 2.46% of the routed core
+       (runs/ncc_core_route.rst)
    * - DR-10
      - One feed point a bump at 50 um scales to 1.7 to 1.9% against the
        cluster's 1.5%.
      - medium
      - Bumps given as feed points over the pad footprint; the pitch chosen
        for about 1.2%.
-     - sign-off IR at the cluster
+     - sign-off IR at the cluster: 0.39% (runs/ncc_cluster_route.rst)
    * - DR-11
      - With five or six engines a core has 320 or 384 neurons against a
        256-word fan-out directory, and one item per engine no longer fits
@@ -106,21 +110,21 @@ the test or run that covers it. Bench runs are named as ``level:run``.
      - low
      - Types 2 and 3 drive every engine from one entry; types 0 and 1 carry
        four items; neurons at 256 and above are readout only.
-     - ncc_core:types and ncc_core:fire at the chosen NUM_ENGINES
+     - ncc_core:fanin and ncc_core:neuron_models at NUM_ENGINES 4
    * - DR-12
      - rst_n between the two halves of a table write pairs the second half
        with a cleared first half.
      - low
      - Halves are paired by the half bit, select and address; an unpaired
        half is dropped and counted.
-     - ncc_core:tables (reset between halves)
+     - ncc_core:write_halves (reset between halves)
    * - DR-13
      - A reset pulse shorter than a cycle is seen by one level's
        synchronizer and missed by another, and the partners' counts diverge.
      - low
      - Synchronizers assert at once and release synchronously, so every
        level sees every pulse.
-     - ncc_core:resets, ncc_cluster:resets
+     - ncc_core:short_reset, ncc_cluster:reset
    * - R2-1
      - rst_n falls just before an edge; the synchronizer's output reaches the
        synchronous reset of thousands of flops with no timing relation to
@@ -131,7 +135,7 @@ the test or run that covers it. Bench runs are named as ``level:run``.
        resets the logic, so assertion and release are both synchronous and
        timed by sign-off.
      - sign-off crossings (the raw reset reaches only synchronizers) and
-       timing of the reset nets; ncc_core:resets
+       timing of the reset nets; ncc_core:resets_stalls
    * - R2-2
      - Spine registers at 550 ps of insertion leave 61 ps on a mesh output
        path if the 530 ps output delay counts from the clk pin.
@@ -149,7 +153,7 @@ the test or run that covers it. Bench runs are named as ``level:run``.
      - Fan-out table accesses take the table's port ahead of the walk and
        never wait for it; the host writes these tables only while the walk
        is done.
-     - ncc_core:steps (fan-out write during a walk)
+     - ncc_core:step_protocol (fan-out table writes during the walk)
    * - R2-4
      - A table write at the head, a spike of p behind it, and the partner's
        marker arrive; the core ends p and later drops the spike as late.
@@ -157,11 +161,33 @@ the test or run that covers it. Bench runs are named as ``level:run``.
      - The partner's marker ends p only when no spike of p is in the input
        register or anywhere in the queue; table packets ahead are processed
        first.
-     - ncc_core:steps
+     - ncc_core:step_protocol (the partner's marker while a table write
+       and a spike of p wait)
    * - R2-5
      - A ring node accepts a write while its clk domain is in reset, and the
        register ends with either value.
      - medium
      - The node holds ready low while the clk domain is in reset; a write
-       already accepted is performed once after the reset.
-     - ncc_core:ring
+       already accepted is performed once after the reset. The bench then
+       showed a reset that begins just after the write is performed, while
+       its acknowledge is still crossing, clearing the register; the node
+       now performs such a write again.
+     - ncc_core:ring_resets (no bytes taken while the clk domain is in
+       reset; ring write across rst_n performed after reset)
+   * - M-1
+     - The host ticks l0 once l0 alone has all its spikes of p; l0's marker
+       then ends r0's step by rule 3 while r0's last spike of p is still in
+       the distributor, and that spike is dropped as late.
+     - high
+     - The host contract asks for a quiescent cluster (every core has every
+       spike of p) before the tick for p.
+     - model/step_protocol.m with TICK_EACH_CORE; no bench run yet
+   * - M-2
+     - An early tick while a fan-out walk runs: a core ends its step, its
+       sweep waits for its walk, and the walk's packets wait for that core's
+       input, so the cluster stops.
+     - medium
+     - None in the design: the host contract forbids the early tick, and
+       the specification states that an early tick can stop the cluster
+       until a clk reset.
+     - model/step_protocol.m with EARLY_TICK; no bench run yet
