@@ -425,12 +425,13 @@ module ncc_core_tb;
 
   //--------------------------------------------------------------------------
   // registered outputs: nothing may change between clock edges
-  wire [103:0] clk_outputs = {ev_in_ready, ev_out_valid, ev_out_data, mir_tx_valid, mir_tx_data,
-                              mir_rx_credit};
-  wire [17:0] ring_outputs = {ring_in_ready, ring_out_valid, ring_out_data, scan_out};
+  // Scan chains 0 to 6 end on clk flops and chain 7 on a ring_clk flop.
+  wire [110:0] clk_outputs = {ev_in_ready, ev_out_valid, ev_out_data, mir_tx_valid, mir_tx_data,
+                              mir_rx_credit, scan_out[6:0]};
+  wire [10:0] ring_outputs = {ring_in_ready, ring_out_valid, ring_out_data, scan_out[7]};
 
   initial begin
-    logic [103:0] early;
+    logic [110:0] early;
     forever begin
       @(posedge clk);
       #(period_ns * 0.2);
@@ -443,7 +444,7 @@ module ncc_core_tb;
   end
 
   initial begin
-    logic [17:0] early;
+    logic [10:0] early;
     forever begin
       @(posedge ring_clk);
       #(RING_PERIOD_NS * 0.1);
@@ -545,12 +546,20 @@ module ncc_core_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     reset_window = 1'b1;
+    ring_window = 1'b1;
     partner_reset();
     repeat (8) @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     end_clk_reset(8);
+    // Ring bytes from the power-up state are not judged until the ring
+    // domain's own reset has acted.
+    repeat (6) @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.2);
+    ring_rx_bytes.delete();
+    ring_rx_frames.delete();
+    ring_window = 1'b0;
   endtask
 
   //--------------------------------------------------------------------------
