@@ -230,10 +230,10 @@ check-slvt: $(CORE)/stitch.odb $(CLUSTER_NETLIST)
 
 # sign-off
 design-core:
-	signoff run signoff/ncc_core.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ncc_core.design
+	signoff run signoff/ncc_core.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ncc_core.design
 
 design-cluster:
-	signoff run signoff/ncc_cluster.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ncc_cluster.design
+	signoff run signoff/ncc_cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ncc_cluster.design
 
 early-core: $(CORE)/stitch.odb
 	signoff run signoff/ncc_core.toml --early $(CORE)/stitch.def

@@ -543,3 +543,12 @@ Targets
      - testbench checks and RTL assertions
    * - four accumulates a cycle per core (0.975 per engine and cycle)
      - workload run, ``FIGURE accumulates_per_cycle`` and ``FIGURE engines``
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f08a366, once both benches passed every run and
+sign-off measured their coverage above 90% of lines and branches at both
+levels. A later change to the RTL needs a reason from a report, a review or
+a failing test, which its commit message gives. Coverage runs in CI from the
+freeze on.
