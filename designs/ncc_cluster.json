@@ -53,7 +53,8 @@
       "+test=tick",
       "+test=reset",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2"
+      "+test=stalls +seed=2",
+      "+test=every_core"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1429,6 +1429,280 @@ class cluster_bench;
     check_counters("SWEEPS and counters");
   endtask
 
+  // ------------------------------------------------------------------
+  // Every core set up apart: registers, every entry type, counters, held mirror words, dropped tree packets
+  function automatic bit [15:0] fanin_item(bit partner, int engine, int neuron, int local_axon);
+    return {1'b1, partner, 3'(engine), 6'(neuron), 5'(local_axon)};
+  endfunction
+
+  // A unicast template with random fields that leaves the cluster on this side
+  function automatic bit [63:0] outside_packet(int side);
+    int x, y;
+    bit [63:0] p = {$urandom, $urandom};
+    destination(side, x, y);
+    p[63:61] = 3'(T_UNICAST);
+    p[58:56] = 3'(x);
+    p[55:53] = 3'(y);
+    return p;
+  endfunction
+
+  task automatic ring_write_list(int hops[$], int addresses[$], int values[$]);
+    bit [15:0] ack;
+    foreach (hops[i]) ring_send(C_WRITE, hops[i], addresses[i], values[i]);
+    foreach (hops[i]) begin
+      ring_receive(ack);
+      ring_model_write(hops[i], addresses[i], 16'(values[i]));
+    end
+  endtask
+
+  task automatic check_core_registers(string what);
+    int hops [$];
+    int addresses [$];
+    bit [15:0] data;
+    for (int hop = 1; hop <= 8; hop++) begin
+      hops.push_back(hop);
+      addresses.push_back(R_KSQ);
+      hops.push_back(hop);
+      addresses.push_back(R_IN_SHIFT);
+      for (int a = R_GROUP; a < R_GROUP + 16; a++) begin
+        hops.push_back(hop);
+        addresses.push_back(a);
+      end
+    end
+    foreach (hops[i]) ring_send(C_READ, hops[i], addresses[i], 0);
+    foreach (hops[i]) begin
+      bit [15:0] mask = register_mask(addresses[i]);
+      bit [15:0] wanted = register_model(hops[i], addresses[i]);
+      ring_receive(data);
+      if ((data & mask) != (wanted & mask))
+        fail($sformatf("hop %0d register %02h reads %04h, expected %04h (%s)", hops[i], addresses[i], data,
+                       wanted, what));
+    end
+    note(what);
+  endtask
+
+  // l1's walk stalls at the east output, so l1 cannot sweep and keeps r1's marker. Words that r1 sends
+  // in its next step then wait in l1's queue with their credits, and r1 must not read as idle.
+  task automatic held_mirror_words();
+    bit [15:0] status;
+    table_write(WEST, 8'h02, 10, 0, state_word(0, 0, -32768, 0));
+    table_write(WEST, 8'h02, 2, 0, fanout_directory(5, 0, 40));
+    for (int j = 0; j < 40; j++) table_write(WEST, 8'h02, 3, j, outside_packet(EAST));
+    table_write(WEST, 8'h20, 0, 40, fanin_directory(8'h61, 0, 60, 1, 0));
+    table_write(WEST, 8'h20, 1, 60, {fanin_item(1, 0, 20, 0), fanin_item(1, 1, 21, 0), fanin_item(1, 2, 22, 0),
+                                     fanin_item(1, 0, 23, 0)});
+    wait_quiescent();
+
+    // Two steps, the second ending in l1 without a sweep
+    hold_output[EAST] = 1;
+    for (int i = 0; i < 2; i++) begin
+      send(SOUTH, make_tick(step_now(), model.x, model.y, model.x, model.y, 8'hff));
+      wait_sent();
+      wait_cycles(300);
+    end
+    send(SOUTH, spike_to(T_UNICAST, 8'h20, 8'h61, 40, step_now()));
+    wait_sent();
+    wait_cycles(300);
+
+    ring_read(core_hop(5), R_STATUS, status);
+    if (status[0] || int'(status[3:2]) != step_now())
+      fail($sformatf("core 5 STATUS %04h with words held at its partner, expected busy in step %0d", status,
+                     step_now()));
+    ring_read(core_hop(1), R_STATUS, status);
+    if (status[0] || status[1] || int'(status[3:2]) != (step_now() + 3) % 4)
+      fail($sformatf("core 1 STATUS %04h with its walk stalled, expected busy in step %0d", status,
+                     (step_now() + 3) % 4));
+    note("STATUS busy while mirror words wait behind a marker");
+
+    hold_output[EAST] = 0;
+    drain();
+    wait_quiescent();
+    table_write(WEST, 8'h02, 10, 0, state_word(0, 0, 16'h7fff, 0));
+    check_states(WEST, EAST, 2);
+    check_counters("counters after held mirror words");
+  endtask
+
+  // l3 alone is ticked while r3 expands a long spike with a spike of the same step queued behind table
+  // writes. r3 must integrate that spike before it ends the step on l3's marker.
+  task automatic marker_with_spike_queued();
+    int writes [8] = '{0, 1, 2, 3, 1, 0, 3, 2};
+    table_write(WEST, 8'h80, 0, 30, fanin_directory(8'h55, 2, 100, 24, 0));
+    for (int j = 0; j < 24; j++) table_write(WEST, 8'h80, 1, 100 + j, full_entry(0, 6'h3f, j, 64, 0));
+    table_write(WEST, 8'h80, 0, 31, fanin_directory(8'h56, 2, 130, 1, 1));
+    table_write(WEST, 8'h80, 1, 130, full_entry(0, 6'h3f, 40, 4, 2));
+    wait_quiescent();
+
+    foreach (writes[i]) begin
+      int phase = step_now();
+      send(SOUTH, spike_to(T_UNICAST, 8'h80, 8'h55, 30, phase));
+      for (int w = 0; w < writes[i]; w++)
+        send(SOUTH, make_write(0, model.x, model.y, 8'h80, 0, 0, 200 + w, $urandom));
+      send(SOUTH, spike_to(T_UNICAST, 8'h80, 8'h56, 31, phase));
+      wait_sent();
+      wait_cycles(50);
+      send(NORTH, make_tick(phase, model.x, model.y, model.x, model.y, 8'h08));
+      wait_sent();
+      wait_quiescent();
+      send(NORTH, make_tick(phase, model.x, model.y, model.x, model.y, 8'h77));
+      wait_sent();
+      wait_quiescent();
+    end
+    note("partner marker with a spike of the step queued");
+    check_counters("counters after markers with queued spikes");
+  endtask
+
+  // Tree packets that reach nothing from their side are dropped, and each input buffer must stay
+  // empty afterwards
+  task automatic dropped_tree_packets();
+    for (int round = 0; round < 4; round++) begin
+      bit [63:0] packets [4];
+      packets[WEST] = make_spike(T_REGION, step_now(), 0, 0, $urandom_range(255), model.x - 1, 3, 8'h17, 255,
+                                 next_serial());
+      packets[EAST] = make_spike(T_REGION, step_now(), model.x + 1, 0, $urandom_range(255), 3, 3, 8'h17, 255,
+                                 next_serial());
+      packets[SOUTH] = make_spike(T_REGION, step_now(), 0, 0, $urandom_range(255), 3, model.y - 1, 8'h17, 255,
+                                  next_serial());
+      packets[NORTH] = make_spike(T_REGION, step_now(), 0, model.y + 1, $urandom_range(255), 3, 3, 8'h17, 255,
+                                  next_serial());
+      for (int s = 0; s < 4; s++) begin
+        if (model.outputs(packets[s], s) != 0) fail($sformatf("%s test packet is not dropped", port_name(s)));
+        send(s, packets[s]);
+      end
+      wait_sent();
+      wait_cycles(20 + 10 * round);
+      for (int s = 0; s < 4; s++)
+        for (int i = 0; i < 3; i++) send(s, random_unicast(s));
+      drain();
+    end
+    note("tree packets with no copy dropped on every side");
+  endtask
+
+  task automatic configure_cores();
+    int hops [$];
+    int addresses [$];
+    int values [$];
+    for (int k = 0; k < 8; k++) begin
+      int hop = core_hop(k);
+      hops = '{hop, hop};
+      addresses = '{R_KSQ, R_IN_SHIFT};
+      values = '{3 + 2 * k, k % 3};
+      for (int g = 0; g < 4; g++) begin
+        int kind = (g == 0) ? 0 : ((g == 3 && k % 2 == 1) ? 3 : 1);
+        hops = {hops, hop, hop, hop, hop};
+        addresses = {addresses, R_GROUP + 4 * g, R_GROUP + 4 * g + 1, R_GROUP + 4 * g + 2, R_GROUP + 4 * g + 3};
+        values = {values, ((1 + g) << 8) | (((k + g) % 3 + 1) << 4) | kind, -(40 * g + 7 * k),
+                  150 * g + 23 * k - 200, 60 + 17 * g + 5 * k};
+      end
+      // Written again in reverse order, so that a write which clobbers another register shows
+      ring_write_list(hops, addresses, values);
+      hops.reverse();
+      addresses.reverse();
+      values.reverse();
+      ring_write_list(hops, addresses, values);
+    end
+    check_core_registers("KSQ, IN_SHIFT and GROUP of every core");
+  endtask
+
+  // Entry types 0 to 3 on axons 20 to 23, each with its own channel, and a walk of eight packets
+  // from neuron 1 of every core
+  task automatic every_entry_type();
+    table_write(WEST, 8'hff, 0, 20, fanin_directory(8'h41, 0, 40, 2, 2));
+    table_write(WEST, 8'hff, 1, 40, {fanin_item(0, 3, 4, 9), fanin_item(1, 3, 5, 0), fanin_item(0, 1, 6, 0),
+                                     fanin_item(0, 0, 7, 0)});
+    table_write(WEST, 8'hff, 1, 41, {fanin_item(0, 2, 8, 0), fanin_item(1, 3, 9, 0), fanin_item(0, 3, 10, 3),
+                                     fanin_item(0, 0, 11, 0)});
+    table_write(WEST, 8'hff, 0, 21, fanin_directory(8'h42, 1, 44, 2, 3));
+    table_write(WEST, 8'hff, 1, 44, {fanin_item(0, 3, 12, 5), fanin_item(0, 3, 13, 17), fanin_item(1, 0, 2, 9),
+                                     fanin_item(0, 1, 3, 30)});
+    table_write(WEST, 8'hff, 1, 45, {fanin_item(0, 2, 14, 1), 16'd0, fanin_item(1, 3, 15, 22),
+                                     fanin_item(0, 3, 4, 11)});
+    table_write(WEST, 8'hff, 0, 22, fanin_directory(8'h43, 2, 48, 2, 1));
+    table_write(WEST, 8'hff, 1, 48, full_entry(0, 6'h3f, 2, 8, 3));
+    table_write(WEST, 8'hff, 1, 49, full_entry(1, 6'h2d, 6, 6, 10));
+    table_write(WEST, 8'hff, 0, 23, fanin_directory(8'h44, 3, 52, 2, 5));
+    table_write(WEST, 8'hff, 1, 52, {1'b0, 1'b0, 6'h3f, 6'd9, 6'd13, 44'd0});
+    table_write(WEST, 8'hff, 1, 53, {1'b1, 1'b0, 6'h1e, 6'd3, 6'd40, 44'd0});
+
+    for (int e = 0; e < engines; e++)
+      for (int n = 0; n < 64; n++)
+        table_write(WEST, 8'hff, 10 + e, n, (e == 0 && n == 1) ? state_word(0, 0, -32768, 0)
+                                                               : state_word(0, 0, 100 + (n * 37) % 400, n % 4));
+    for (int k = 0; k < 8; k++) begin
+      table_write(WEST, 1 << k, 2, 1, fanout_directory(30 + k, 0, 8));
+      for (int j = 0; j < 8; j++) table_write(WEST, 1 << k, 3, j, outside_packet((j + k) % 4));
+    end
+    wait_quiescent();
+
+    for (int step = 0; step < 3; step++) begin
+      for (int a = 0; a < 4; a++) begin
+        int mask = (step == 1 && a == 2) ? $urandom_range(255) : 8'hff;
+        send($urandom_range(3), spike_to(a < 2 ? T_UNICAST : T_REGION, mask, 8'h41 + a, 20 + a, step_now()));
+      end
+      send($urandom_range(3), spike_to(T_UNICAST, 8'hff, 8'h41 + step, 20 + step, step_now()));
+      tick(SOUTH);
+    end
+    drain();
+    wait_quiescent();
+
+    for (int n = 0; n < 24; n++)
+      for (int e = 0; e < engines; e++)
+        for (int half = 0; half < 2; half++)
+          for (int k = 0; k < 8; k++) table_read((n + k) % 4, k, 10 + e, half, n, (n + e + k) % 4);
+    wait_reads();
+    note("state words of every core after every entry type");
+    check_counters("counters after every entry type");
+  endtask
+
+  // Every counter of every node raised, then cleared by a write of its own
+  task automatic every_counter();
+    int hops [$];
+    int addresses [$];
+    int values [$];
+    int phase = step_now();
+    bit [63:0] reserved = spike_to(T_UNICAST, 8'hff, 8'h17, 255, phase);
+    reserved[63:61] = 3'(T_RESERVED);
+    send(WEST, spike_to(T_UNICAST, 8'hff, 8'h41, 20, phase + 2));
+    send(WEST, spike_to(T_UNICAST, 8'hff, 8'h42, 21, phase + 3));
+    send(EAST, make_tick(phase + 2, model.x, model.y, model.x, model.y, 8'hff));
+    send(NORTH, make_write(0, model.x, model.y, 8'hff, 1, 1, 90, $urandom));
+    send(SOUTH, reserved);
+    send(SOUTH, spike_to(T_UNICAST, 8'hff, 8'h17, 255, phase));
+    drain();
+    wait_quiescent();
+    check_counters("every error counter raised");
+
+    for (int hop = 0; hop <= 8; hop++) begin
+      int first = (hop == 0) ? S_PKT_BASE : R_SWEEPS;
+      int last = (hop == 0) ? S_PKT_BASE + 7 : R_TAG_MISS;
+      for (int a = first; a <= last; a++) begin
+        hops.push_back(hop);
+        addresses.push_back(a);
+        values.push_back($urandom_range(65535, 1));
+      end
+    end
+    ring_write_list(hops, addresses, values);
+    check_counters("every counter cleared by a write");
+  endtask
+
+  task automatic test_every_core();
+    bring_up();
+    set_stalls(0, 0, 0);
+    silent_axon(WEST);
+    init_states(WEST, 16'h7fff);
+    for (int n = 0; n < 256 && n < 64 * engines; n++) table_write(WEST, 8'hff, 2, n, fanout_directory(0, 0, 0));
+    load_weights(WEST, 32, 0);
+    wait_quiescent();
+
+    held_mirror_words();
+    marker_with_spike_queued();
+    dropped_tree_packets();
+
+    set_stalls(10, 10, 10);
+    configure_cores();
+    every_entry_type();
+    every_counter();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":   test_workload();
@@ -1441,6 +1715,7 @@ class cluster_bench;
       "tick":       test_tick();
       "reset":      test_reset();
       "stalls":     test_stalls();
+      "every_core": test_every_core();
       default: fail($sformatf("no test %s", name));
     endcase
   endtask
