@@ -123,3 +123,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and the RTL ties scan_out low"
+
+# The mutant reading takes the synchronizer's asynchronous clear as a
+# synchronous one, so a rst_n pulse shorter than a clk cycle would go unseen
+# in every run with a mutant on; the module is simulated as written.
+[[mutants.keep]]
+module = "ncc_reset_sync"
+reason = "a rst_n pulse shorter than a clk cycle is caught only by the asynchronous clear, which the mutant reading turns synchronous"

@@ -28,6 +28,15 @@ foreach inst [$block getInsts] {
     if {$fanout > $gate_fanout_limit} { error "clock gate [$inst getName] drives $fanout registers" }
 }
 
+# Gate strength
+# A gate's registers can lie across a fence, and from ICGx1 the clock edge at
+# them reached 98 ps at TT against sign-off's limit of 60, so every gate of
+# the spine drives its unbuffered net from the stronger ICGx3.
+set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} { $inst swapMaster $strong_gate }
+}
+
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
