@@ -98,7 +98,7 @@ $(CORE)/final.gds: $(CORE)/final.odb flow/core/gds.py
 
 # The picture is of the routed core before the fillers, which would hide the cells.
 runs/ncc_core_routed.png: $(CORE)/eco.odb flow/common/picture.tcl
-	DEF=$(abspath $(CORE)/eco.def) PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	DEF=$(abspath $(CORE)/eco.def) PNG=$(abspath $@) WIDTH=400 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash flow/common/picture.tcl > $(CORE)/logs/picture.log 2>&1 || { tail -20 $(CORE)/logs/picture.log; exit 1; }
 
 # core views for the cluster, one corner a session, from the routed core

@@ -14,7 +14,7 @@ finished core. Setup is judged at SS and hold at SS and FF, in the
 functional mode and in scan shift.
 
 .. image:: ncc_core_routed.png
-   :width: 600
+   :width: 400
 
 The picture is the routed core before the fillers, north up, pins on the
 left. ``make gds-core views-core picture-core`` builds everything from the

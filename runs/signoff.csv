@@ -5,19 +5,19 @@ ncc_cluster,bench_cycles,37311
 ncc_cluster,bench_engines,4
 ncc_cluster,bench_workload_end_ns,30930
 ncc_cluster,bench_workload_start_ns,13619
-ncc_cluster,cell_area_um2,2793.99
+ncc_cluster,cell_area_um2,2751.92
 ncc_cluster,core_area_um2,149571
 ncc_cluster,die_area_um2,152176
 ncc_cluster,excepted_endpoints,744
 ncc_cluster,exceptions,13
-ncc_cluster,hold_slack_ns,0.008415
+ncc_cluster,hold_slack_ns,0.013613
 ncc_cluster,max_delays_ns,11.176
 ncc_cluster,period_ns,1.176
-ncc_cluster,power_mw,3.93081
-ncc_cluster,setup_slack_ns,0.157155
+ncc_cluster,power_mw,438.912
+ncc_cluster,setup_slack_ns,0.135873
 ncc_cluster,synth_cells,11776
 ncc_cluster,timed_endpoints,18636
-ncc_cluster,wire_length_um,292666
+ncc_cluster,wire_length_um,293625
 ncc_core,accumulates_per_engine_cycle,1
 ncc_core,bench_accumulates_per_cycle,4
 ncc_core,bench_engines,4

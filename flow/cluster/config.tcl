@@ -92,7 +92,10 @@ set straps {
 # under 16 um pads: power density (W/mm2), pitch of each rail's bumps (um)
 # and static drop (%).
 set bump_pad 16.0
-set bump_power_density 1.0
+# Sign-off's power of the workload: 54.4 mW in each core and 3.9 mW in the
+# spine, about 439 mW over 0.152 mm2 (an estimate, from typical-only SRAM
+# views).
+set bump_power_density 2.9
 set bump_reference {1.6 50.0 1.3}
 set bump_drop_target 1.2
 set bump_point_step 2.0
