@@ -37,7 +37,7 @@ var
   reference_weight: array [WeightIndex] of Value;
   reference_sent: Value;
 
--- helpers
+-- functions
 
 function writes_state(item: Item): boolean;
 begin

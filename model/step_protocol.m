@@ -67,7 +67,7 @@ var
     returning: 0..MIRROR_CREDITS;     -- taken, not yet seen by the sender
   end;
 
--- helpers
+-- functions
 
 function partner(c: Core): Core;
 begin

@@ -44,7 +44,7 @@ module ncc_core_tb;
 
   ncc_core dut (.*);
 
-  // verdict and bench random numbers, kept in a class so that each helper is built once
+  // verdict and bench random numbers, kept in a class so that each task is built once
   class bench_results;
     string test_name;
     int errors = 0;
