@@ -46,3 +46,9 @@ fakeregfile_64x64 = 0.8
 figure = "accumulates_per_engine_cycle"
 value = "bench_accumulates_per_cycle / bench_engines"
 min = 0.975
+
+# Outline at 56% utilization, set by die cost: 3,177 um2 of routed cells and
+# taps and 5,511 um2 of SRAM, as routed at RTL freeze, over 0.56.
+[[goal]]
+figure = "die_area_um2"
+max = 15520
