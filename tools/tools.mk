@@ -16,14 +16,18 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null | head -1; $(LAYPNR) -
 # $(call synthesize,TOP,OUT,SDC[,NAME=VALUE ..])
 synthesize = mkdir -p $(2) && SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 
+# A target may set LAYOUT_LIMIT or SIMULATION_LIMIT (seconds), after which
+# the run counts as failed.
+time_limit = $(if $(1),timeout $(1) )
+
 # $(call layout,SCRIPT,LOG), with the stage's files in the environment
-layout = $(LAYPNR) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
+layout = $(call time_limit,$(LAYOUT_LIMIT))$(LAYPNR) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
 
 # $(call equivalence,TOP,NETLIST,HINTS,WORK[,scan])
 equivalence = EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) THREADS=$(EQUIVALENCE_THREADS) BUDGET=$(EQUIVALENCE_SECONDS) tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
 
 # $(call simulate,FILELIST,TOP,SEED)
-simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+simulate = $(call time_limit,$(SIMULATION_LIMIT))$(POPPY) sim -f $(1) --top $(2) --seed $(3)
 
 # every tool that the flow calls must be on the path
 tools-present:
