@@ -311,7 +311,7 @@ $(FLAT_SESSIONS): $(FLAT)/%.txt: $(FLAT_CORE_NETLIST) $(FLAT_CLUSTER_NETLIST) $(
 	$(call layout,checks/flat_timing.tcl,$(FLAT)/$*.log)
 
 # A session that hangs counts as failed.
-$(FLAT_SESSIONS) $(FLAT)/ncc_core_placed.spef $(FLAT)/ncc_cluster_placed.spef: LAYPNR := timeout 1800 $(LAYPNR)
+$(FLAT_SESSIONS) $(FLAT)/ncc_core_placed.spef $(FLAT)/ncc_cluster_placed.spef: LAYOUT_LIMIT := 1800
 
 check-flat: $(FLAT_SESSIONS)
 	python3 checks/flat_check.py timing $(FLAT) --report $(FLAT)/timing.rpt
@@ -359,7 +359,7 @@ scan-sim-cluster: $(SCAN)/asap7_cells.v $(SCAN_CORE_NETLIST) $(SCAN_CLUSTER_NETL
 
 scan-sim: scan-sim-core scan-sim-cluster
 
-scan-sim-core scan-sim-cluster scan-sim-selftest xcheck-core xcheck-cluster xcheck-selftest: POPPY := timeout 900 $(POPPY)
+scan-sim-core scan-sim-cluster scan-sim-selftest xcheck-core xcheck-cluster xcheck-selftest: SIMULATION_LIMIT := 900
 
 scan-sim-selftest: $(SCAN)/asap7_cells.v
 	@printf '%s\n' $(SCAN)/asap7_cells.v tests/cases/scan_broken_link.v tb/scan/scan_shift.sv tb/scan/ncc_core_scan_tb.sv \
