@@ -50,7 +50,7 @@
       "+test=read_walk",
       "+test=mirror",
       "+test=ring_reset",
-      "+test=tick",
+      "+test=tick,m1_core_tick,m2_early_tick",
       "+test=reset",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",

@@ -181,7 +181,9 @@ the test or run that covers it. Bench runs are named as ``level:run``.
      - high
      - The host contract asks for a quiescent cluster (every core has every
        spike of p) before the tick for p.
-     - model/step_protocol.m with TICK_EACH_CORE; no bench run yet
+     - model/step_protocol.m with TICK_EACH_CORE;
+       ncc_cluster:m1_core_tick (r0's last spike waits in the distributor
+       while l0 alone is ticked, and is dropped and counted in ERR_LATE)
    * - M-2
      - An early tick while a fan-out walk runs: a core ends its step, its
        sweep waits for its walk, and the walk's packets wait for that core's
@@ -190,4 +192,6 @@ the test or run that covers it. Bench runs are named as ``level:run``.
      - None in the design: the host contract forbids the early tick, and
        the specification states that an early tick can stop the cluster
        until a clk reset.
-     - model/step_protocol.m with EARLY_TICK; no bench run yet
+     - model/step_protocol.m with EARLY_TICK;
+       ncc_cluster:m2_early_tick (no progress for 4,000 cycles after the
+       early tick, then a clk reset and a step under the contract)

@@ -611,7 +611,9 @@ Every port is registered next to its pin.
      - in, in, out
      - 1, 64, 1
      - incoming packets from the distributor. A register and a four-entry
-       queue stand behind the pins.
+       queue stand behind the pins. A table packet leaves the queue at the
+       head and waits beside it for its table, so up to six packets wait
+       behind a spike that is being expanded.
    * - ``ev_out_valid``, ``ev_out_data``, ``ev_out_ready``
      - out, out, in
      - 1, 64, 1

@@ -1703,6 +1703,210 @@ class cluster_bench;
     every_counter();
   endtask
 
+  // ------------------------------------------------------------------
+  // Host contract broken at one core, and an early tick during a walk
+  task automatic expect_register(int hop, int address, bit [15:0] mask, bit [15:0] wanted, string what);
+    bit [15:0] data;
+    ring_read(hop, address, data);
+    if ((data & mask) != (wanted & mask))
+      fail($sformatf("hop %0d register %02h reads %04h, expected %04h under mask %04h (%s)", hop, address, data,
+                     wanted, mask, what));
+    note(what);
+  endtask
+
+  // Packets that reach the cores, given to the model in the order the cores take them
+  task automatic model_takes(bit [63:0] packets[$]);
+    foreach (packets[i]) begin
+      model.deliver(packets[i]);
+      route_core_packets();
+    end
+  endtask
+
+  // A spike for l0, a long spike for r0, six fan-in writes and r0's last spike of the step. The first
+  // write leaves the queue and waits beside it for the fan-in, the other five fill the input register
+  // and the queue, so the last spike waits in the distributor register beside r0.
+  function automatic void core_tick_traffic(int phase, ref bit [63:0] packets[$]);
+    packets.delete();
+    packets.push_back(spike_to(T_UNICAST, 8'h01, 8'h32, 11, phase));
+    packets.push_back(spike_to(T_UNICAST, 8'h10, 8'h31, 10, phase));
+    for (int w = 0; w < 6; w++) packets.push_back(make_write(0, model.x, model.y, 8'h10, 0, 0, 200 + w, $urandom));
+    packets.push_back(spike_to(T_UNICAST, 8'h10, 8'h32, 11, phase));
+  endfunction
+
+  // l0 alone is ticked once it has its spikes, while r0's last spike of the step waits in the
+  // distributor. l0's marker ends r0's step, so that spike arrives in the next step and is dropped.
+  task automatic test_m1_core_tick();
+    bit [63:0] packets [$];
+    bit [63:0] l0_tick;
+    bit [15:0] r0_in;
+    int phase;
+    int r0 = 4;
+    bring_up();
+    set_stalls(0, 0, 0);
+    offline_group(1);
+    init_states(WEST, 16'h7fff, 1);
+    load_weights(WEST, 8, 0);
+
+    // Axon 10 keeps a fan-in busy for 3,840 cycles on neurons 0 to 31, axon 11 reaches neurons 40 to 43
+    table_write(WEST, 8'hff, 0, 10, fanin_directory(8'h31, 2, 16, 120, 0));
+    for (int j = 0; j < 120; j++) table_write(WEST, 8'hff, 1, 16 + j, full_entry(0, 6'h3f, 0, 32, 0));
+    table_write(WEST, 8'hff, 0, 11, fanin_directory(8'h32, 2, 140, 1, 1));
+    table_write(WEST, 8'hff, 1, 140, full_entry(0, 6'h3f, 40, 4, 2));
+    wait_quiescent();
+
+    // The same traffic with the tick on quiescence loses nothing
+    core_tick_traffic(step_now(), packets);
+    foreach (packets[i]) send(SOUTH, packets[i]);
+    tick(SOUTH);
+    wait_quiescent();
+    expect_register(core_hop(r0), ncc_core_model_pkg::REG_ERR_LATE, 16'hffff, 0, "no late spike under the contract");
+
+    // Same traffic, the model held back until the order is known
+    phase = step_now();
+    r0_in = register_model(core_hop(r0), R_PKT_IN);
+    core_tick_traffic(phase, packets);
+    probing = 1;
+    foreach (packets[i]) send(SOUTH, packets[i]);
+    wait_sent();
+    wait_cycles(50);
+    expect_register(core_hop(r0), R_PKT_IN, 16'hffff, r0_in + 7, "r0 last spike held in the distributor");
+
+    // Tick for l0 alone
+    l0_tick = make_tick(phase, model.x, model.y, model.x, model.y, 8'h01);
+    send(SOUTH, l0_tick);
+    wait_sent();
+    wait_cycles(100);
+    expect_register(core_hop(r0), R_PKT_IN, 16'hffff, r0_in + 7, "r0 last spike held after the l0 tick");
+    expect_register(0, S_STATUS, 16'h0001, 16'h0000, "spine busy with the held spike");
+    expect_register(core_hop(r0), R_STATUS, 16'h000d, 16'(phase << 2), "r0 busy in the step while held");
+
+    // r0 takes the marker before its last spike, so the spike comes after the sweep
+    begin
+      bit [63:0] order [$] = packets[0:7];
+      order.push_back(l0_tick);
+      order.push_back(packets[8]);
+      model_takes(order);
+    end
+    probing = 0;
+    wait_quiescent();
+    expect_register(core_hop(r0), ncc_core_model_pkg::REG_ERR_LATE, 16'hffff, 1, "r0 last spike dropped as late");
+    expect_register(core_hop(r0), R_STATUS, 16'h000c, 16'(((phase + 1) & 3) << 2), "r0 swept on the l0 marker");
+
+    // Tick for the other seven; r0 has ended the step, so its copy is counted
+    send(SOUTH, make_tick(phase, model.x, model.y, model.x, model.y, 8'hfe));
+    wait_sent();
+    wait_quiescent();
+    expect_register(core_hop(r0), ncc_core_model_pkg::REG_ERR_TICK, 16'hffff, 1, "r0 tick after its step ended");
+    for (int k = 0; k < 8; k++) begin
+      expect_register(core_hop(k), R_SWEEPS, 16'hffff, 2, "one sweep a step on every core");
+      expect_register(core_hop(k), R_STATUS, 16'h000f, 16'((((phase + 1) & 3) << 2) | 3),
+                      "every core idle in the next step");
+      if (k != r0)
+        expect_register(core_hop(k), ncc_core_model_pkg::REG_ERR_LATE, 16'hffff, 0, "no late spike elsewhere");
+    end
+
+    // r0 performed the writes after its sweep, and its neurons 40 to 43 have no current from the lost spike
+    for (int w = 0; w < 6; w++) table_read(SOUTH, r0, 0, 0, 200 + w, EAST);
+    wait_reads();
+    check_states(WEST, EAST, 4);
+    for (int e = 0; e < engines; e++)
+      for (int half = 0; half < 2; half++) table_read(SOUTH, r0, 10 + e, half, 41, WEST);
+    wait_reads();
+    check_counters("counters after a tick for one core");
+  endtask
+
+  // An early tick while l0's walk sends 64 spikes to l0 itself. l0 ends the step and takes no packets
+  // until its sweep, the sweep waits for the walk, and the walk's packets wait in the distributor,
+  // which then holds every core. Only a clk reset brings the cluster back.
+  task automatic test_m2_early_tick();
+    int walk_packets = 64;
+    int l0 = 0;
+    int phase;
+    bit [15:0] l0_out;
+    bit [15:0] earlier [$];
+    bit [15:0] later [$];
+    bit [15:0] data;
+    int hops [4] = '{1, 1, 1, 5};
+    int addresses [4] = '{R_SWEEPS, R_PKT_IN, R_PKT_OUT, R_PKT_IN};
+    bring_up();
+    set_stalls(0, 0, 0);
+    offline_group(1);
+    init_states(WEST, 16'h7fff, 1);
+    load_weights(WEST, 16, 0);
+    silent_axon(WEST);
+
+    // l0 neuron 0 fires every step, its walk feeds axon 20 of l0, which expands 63 rounds on every engine
+    table_write(WEST, 8'h01, 10, 0, state_word(0, 0, -32768, 0));
+    table_write(WEST, 8'h01, 2, 0, fanout_directory(20, 0, walk_packets));
+    for (int j = 0; j < walk_packets; j++)
+      table_write(WEST, 8'h01, 3, j, make_spike(T_UNICAST, 0, model.x, model.y, 8'h01, 0, 0, 8'h42, 0, j));
+    table_write(WEST, 8'h01, 0, 20, fanin_directory(8'h42, 2, 32, 1, 1));
+    table_write(WEST, 8'h01, 1, 32, full_entry(0, 6'h3f, 1, 63, 0));
+    wait_quiescent();
+
+    // Under the contract the walk ends and every packet is integrated
+    tick(SOUTH);
+    wait_quiescent();
+    check_counters("walk into its own core under the contract");
+
+    // Tick on quiescence starts the next walk, then the next tick comes early
+    l0_out = register_model(core_hop(l0), R_PKT_OUT);
+    tick(SOUTH);
+    phase = step_now();
+    wait_cycles(200);
+    expect_register(core_hop(l0), R_STATUS, 16'h000e, 16'(phase << 2), "l0 walk running before the early tick");
+    probing = 1;
+    send(SOUTH, make_tick(phase, model.x, model.y, model.x, model.y, 8'hff));
+    wait_sent();
+    wait_cycles(4000);
+
+    // A walk that runs on ends within 3,400 cycles; this one stopped, so l0 waits with the step ended
+    expect_register(core_hop(l0), R_STATUS, 16'h001f, 16'(phase << 2), "l0 stopped with its walk not done");
+    expect_register(0, S_STATUS, 16'h0001, 16'h0000, "spine busy with walk packets for l0");
+    for (int k = 1; k < 8; k++)
+      expect_register(core_hop(k), R_STATUS, 16'h000c, 16'(((phase + 1) & 3) << 2),
+                      "other cores swept the early step");
+
+    // Nothing moves at l0 (hop 1), and a spike for r3 (hop 5) is never taken
+    foreach (hops[i]) begin
+      ring_read(hops[i], addresses[i], data);
+      earlier.push_back(data);
+    end
+    send(EAST, spike_to(T_UNICAST, 8'h80, 8'h17, 255, phase + 1));
+    wait_sent();
+    wait_cycles(4000);
+    foreach (hops[i]) begin
+      ring_read(hops[i], addresses[i], data);
+      later.push_back(data);
+    end
+    if (earlier != later)
+      fail($sformatf("cluster moved after the early tick: l0 sweeps, in, out and r3 in %p then %p", earlier, later));
+    if (earlier[2] - l0_out >= walk_packets)
+      fail($sformatf("l0 sent all %0d walk packets and still stopped", walk_packets));
+    note("cluster stopped by an early tick during a walk");
+
+    // A clk reset clears the queues and the walk, and the next steps run under the contract
+    clk_reset();
+    probing = 0;
+    ring_write(0, S_COORD, 16'h06c9);
+    wait_quiescent();
+    check_counters("counters cleared by the clk reset");
+    tick(SOUTH);
+    wait_quiescent();
+    check_states(WEST, EAST, 4);
+    check_counters("walk into its own core after the clk reset");
+  endtask
+
+  // Several runs in one simulation, for example +test=tick,m1_core_tick
+  task automatic run_tests(string names);
+    int start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        run_test(names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":   test_workload();
@@ -1716,6 +1920,8 @@ class cluster_bench;
       "reset":      test_reset();
       "stalls":     test_stalls();
       "every_core": test_every_core();
+      "m1_core_tick": test_m1_core_tick();
+      "m2_early_tick": test_m2_early_tick();
       default: fail($sformatf("no test %s", name));
     endcase
   endtask
@@ -1731,7 +1937,7 @@ class cluster_bench;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($urandom(seed));
     $display("test %s seed %0d clk %.4f ns", test_name, seed, clk_period);
-    run_test(test_name);
+    run_tests(test_name);
     drain();
     while (model.errors.size() > 0) fail(model.errors.pop_front());
     foreach (check_count[c]) $display("check %-48s %0d", c, check_count[c]);
