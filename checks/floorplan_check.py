@@ -203,10 +203,13 @@ def check(def_path, routed):
             macro_area += size[0] * size[1]
         elif kind != "CORE SPACER":
             cell_area += size[0] * size[1]
-    utilization = (cell_area + macro_area) / core_area
+    # The outline is what the die pays for, so utilization counts the whole
+    # die, margin rows included.
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    utilization = (cell_area + macro_area) / die_area
     target = float(settings["utilization_target"])
-    message = "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2), target %.0f%%" % (
-        100 * utilization, cell_area, macro_area, 100 * target)
+    message = "utilization %.1f%% of the %.0f um2 outline (cells %.0f um2, SRAMs %.0f um2; %.1f%% of the rows), target %.0f%%" % (
+        100 * utilization, die_area, cell_area, macro_area, 100 * (cell_area + macro_area) / core_area, 100 * target)
     if routed and abs(utilization - target) > 0.02:
         result.fail(message)
     elif routed:

@@ -37,10 +37,14 @@ set_input_delay {*}$core_clock -min 0 [get_ports {ev_in_valid ev_in_data[*]}]
 # ready from the merge passes its row arbiter first
 set_input_delay {*}$core_clock -max 600 [get_ports ev_out_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports ev_out_ready]
+
+# The spine's registers on a leaf balanced to the cores' mean can see their
+# clock some picoseconds after our own mean, so our outputs to them hold for
+# 20 ps past the mean edge.
 set_output_delay {*}$core_clock -max 400 [get_ports {ev_out_valid ev_out_data[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {ev_out_valid ev_out_data[*]}]
+set_output_delay {*}$core_clock -min -20 [get_ports {ev_out_valid ev_out_data[*]}]
 set_output_delay {*}$core_clock -max 800 [get_ports ev_in_ready]
-set_output_delay {*}$core_clock -min 0 [get_ports ev_in_ready]
+set_output_delay {*}$core_clock -min -20 [get_ports ev_in_ready]
 
 # mirror link to the partner core across the spine
 set_input_delay {*}$core_clock -max 618 [get_ports {mir_rx_valid mir_rx_data[*] mir_tx_credit[*]}]

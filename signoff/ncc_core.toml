@@ -34,14 +34,14 @@ load_ff = 10
 [[timing.port]]
 name = ["ev_out_valid", "ev_out_data"]
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [-0.02, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = ["ev_in_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.8]
+output_ns = [-0.02, 0.8]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -31,7 +31,7 @@ set setup_corner SS
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 
 # Outline
-# The core is 2685 sites by 408 rows. Its height is a multiple of 2.16 um, the
+# The core is 2583 sites by 408 rows. Its height is a multiple of 2.16 um, the
 # common period of rows and M4 tracks, so SRAMs flush north and flush south
 # both have their pins on M4 tracks. An odd site count makes the width an odd
 # multiple of 18 nm, which puts the M1 and M3 tracks symmetric about the
@@ -39,7 +39,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 # the same tracks. Two rows of margin to the north and south keep the outer
 # rails and their vias inside the die.
 set site asap7sc7p5t
-set core_width 144.990
+set core_width 139.482
 set core_height 110.160
 set core_margin 0.540
 set die_width $core_width
@@ -65,17 +65,18 @@ set pin_length 0.192
 set pin_step 8
 
 # Power grid
-# Each strap pair takes a stack of vias down to every rail. At the first
-# offset of 1.2 um such stacks stood 0.2 um in front of the pins of the
-# east state memories and the second weight bank. At 3.951 um every pair
-# keeps 1.8 um clear of every SRAM pin face, and its first strap lies on an
-# M5 track.
+# Each strap pair takes a via onto the supply bars of every SRAM that it
+# crosses. A pair over an SRAM's pin face put such a via 36 nm from the end
+# of a pin's wire, where the deck wants 40 nm and the router saw no fault,
+# so the pdn stage picks the offset that keeps every pair at least
+# strap_pin_clearance from each pin face. The halo keeps the rails, and so
+# the pairs' via stacks, 1 um away in any case.
 set rail_width 0.018
 set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
-set strap_offset 3.951
+set strap_pin_clearance 0.5
 set via_cut_pitch 0.078
 
 # Routing
