@@ -261,22 +261,24 @@ Floorplan
 Core outline
 ~~~~~~~~~~~~
 
-Utilization is counted on the routed core, so the outline is sized from the
-routed cell area. The first outline, 165 x 110 um, was sized from about
-3,700 um2 of planned logic; with the design as written, synthesis gives about
-2,400 um2 with four engines, and that outline placed at 46.5%. The placed
-core holds about 3,000 um2 of cells with the scan flops, the ``scan_en``
-tree, the taps and the end caps. The clock tree adds about 50 um2 and hold
-repair about 220 um2, two cells at each of the 1,095 SRAM inputs, and setup
-repair about 5%, so the routed core should hold about 3,420 um2 of cells.
-With 5,511 um2 of SRAM the core at 56% needs 15,950 um2. The outline is
-144.99 um across (2,685 sites) by 110.16 um tall, 15,972 um2, and reads 56% at
-3,433 um2 of routed cells. The site count is odd so that a mirrored copy with
-its origin on the 36 nm grid stays on the M1 and M3 tracks. The height leaves
-a band of 26 um between two stacked 42 um SRAMs for the east-west wires,
-which the SRAMs block on M1 to M4. The interface strip along the pins is
-12 um wide, the table channels 13 um and the engine channels 22.3 um. The
-first routed run sets the outline that is then frozen.
+Utilization counts the die's whole outline, margin rows included, on the
+routed core. The first outline, 165 x 110 um, was sized from about 3,700 um2
+of planned logic; with the design as written, synthesis gives about
+2,400 um2 with four engines, and that outline placed at 46.5%. The routed
+core at RTL freeze holds 3,177 um2 of cells and taps beside 5,511 um2 of
+SRAM, 8,688 um2 in all, so 56% asks for at most 15,520 um2 of outline.
+
+The height is 110.16 um of rows and two margin rows of 0.54 um, 111.24 um in
+all. 110.16 um is a multiple of 2.16 um, the common period of rows and M4
+tracks, so SRAMs flush north and flush south both have their pins on M4
+tracks, and it leaves a band of 26 um between two stacked 42 um SRAMs for
+the east-west wires, which the SRAMs block on M1 to M4. The width is then at
+most 15,520 / 111.24 = 139.52 um. The site count must be odd, so that a
+mirrored copy with its origin on the 36 nm grid stays on the M1 and M3
+tracks, and the nearest odd count below that width is 2,583 sites,
+139.482 um, for an outline of 15,516 um2. The interface strip along the pins
+is 12 um wide and the table channels 13 um, which leaves 19.5 um for each
+engine channel (22.3 um in the first routed outline, 144.99 um across).
 
 All signal pins and the clock tap sit on the spine-facing edge, which is west
 in the abstract, with ``clk`` at the midpoint of that edge. Pins are grouped
@@ -434,9 +436,16 @@ Hold
   Every minimum input delay is 0 ps. The fastest far flop (about 25 ps from
   clock to output at FF) is still later than the earliest skew between our
   tree and the spine's or the partner's (about 18 ps), so data never arrives
-  before our mean clock edge. Minimum output delays are 0 ps as well: the
-  receiving side carries its own hold delay, which is why one abstract can
-  serve all eight places.
+  before our mean clock edge. Minimum output delays are 0 ps on the mirror
+  link and the ring, whose receiving side carries its own hold delay, which is
+  why one abstract can serve all eight places. The event outputs to the spine
+  (``ev_out_valid``, ``ev_out_data`` and ``ev_in_ready``) hold for 20 ps past
+  our mean edge (a minimum output delay of -20 ps). The spine's registers sit
+  on leaves balanced to the cores' mean, and in flat timing of the first
+  cluster their hold required data at a core pin up to 10.1 ps after that
+  core's mean, 2.1 ps beyond the 8 ps of hold uncertainty that a 0 ps budget
+  allows; 20 ps covers that with margin, and the core's clock-to-output of
+  about 30 ps at FF meets it.
 
 .. list-table:: Core port budgets (ps, from the mean clock arrival)
    :header-rows: 1
@@ -460,12 +469,12 @@ Hold
      - clk
      -
      - 400
-     - 0
+     - -20
    * - ``ev_in_ready``
      - clk
      -
      - 800
-     - 0
+     - -20
    * - ``mir_rx_valid``, ``mir_rx_data``, ``mir_tx_credit``
      - clk
      - 618
@@ -494,10 +503,31 @@ Static IR drop is 2.5% per rail in all, 1.0% inside the core and 1.5% from the
 bumps to the core pins, since the drops of the two levels add. SRAM power is
 estimated at 1.2 mW per 256x64, 0.9 mW per 128x64 and 0.8 mW per 256x32 and
 64x64, which gives 10.9 mW of SRAM power per core with four engines
-(5 x 1.2 + 0.9 + 2 x 0.8 + 4 x 0.8) and 87 mW for the cluster. Each bump is
-given to sign-off as feed points over its pad's footprint on the straps, and
-the pitch is chosen from the power density so that the cluster's own drop
-stays near 1.2%.
+(5 x 1.2 + 0.9 + 2 x 0.8 + 4 x 0.8) and 87 mW for the cluster. With the
+logic, sign-off's power of the workload is about 54 mW a core and 440 mW for
+the cluster, about 2.9 W/mm2 (an estimate, since the SRAM views are typical
+only).
+
+The bump pitch is a package figure, not a free variable of the grid. We
+assume a fine-pitch micro-bump package: each rail's bumps stand on a lattice
+of about 36 um, with the VDD and VSS lattices offset by half a pitch (about
+25 um between neighbouring bumps) under 16 um pads, rounded per cluster so
+that the array repeats across the chip's 16 clusters. On the 322 um wide
+cluster that is 9 x 13 bumps a rail. Each bump is given to sign-off as feed
+points over its pad's footprint on its net's M9 straps.
+
+The grid from the bumps down is M9 and M8 (1.6 um straps), M7 (0.544 um) and
+M6 (0.288 um). Sign-off's solver takes each hardened core's current at the
+core's horizontal centre line, on every M5 supply pin, and the first grid
+fed each core only where its regular M6 straps crossed those pins, up to
+3 um from that line, through two bar cuts. Most of the cluster's 2.1% drop
+lay in those last microns of the cores' 0.12 um M5 pins. The cores draw most
+of their current in the middle band between the SRAM rows in any case, so
+every core now has a wide pair of M6 straps (0.864 um, VDD below and VSS
+above) along its centre line, with eleven cuts onto each M5 pin, and the
+regular M6 and M8 straps are laid so that the line falls midway between a
+VDD and a VSS strap. M8's pitch is 7.92 um and M6's 5.4 um, so that both
+divide the cores' vertical pitch of 118.8 um and meet all eight cores alike.
 
 Test
 ----

@@ -76,6 +76,8 @@ set mesh_fence_depth 6.0
 set mesh_fence_length 20.0
 
 # Power grid
+# M8's pitch of 7.92 um divides the cores' vertical pitch of 118.8 um, as
+# M6's 5.4 um does, so that both layers meet every core's centre line alike.
 set rail_width 0.018
 set via_cut_pitch 0.078
 set upper_cut_pitch 0.114
@@ -83,21 +85,17 @@ set straps {
     M5 0.12  0.072 5.4
     M6 0.288 2.412 5.4
     M7 0.544 4.856 10.8
-    M8 1.6   2.4   8.0
+    M8 1.6   2.36  7.92
     M9 1.6   2.4   8.0
 }
+set core_centre_pair {0.864 0.288}
 
 # Bumps
-# The reference is a measured ASAP7 grid with 1.6 um M8 and M9 straps fed
-# under 16 um pads: power density (W/mm2), pitch of each rail's bumps (um)
-# and static drop (%).
+# The bump pitch is the package's: each rail's bumps stand on a 36 um
+# lattice, rounded so that the array repeats from one cluster to the next,
+# with the VDD and VSS lattices offset by half a pitch, under 16 um pads.
+set bump_pitch 36.0
 set bump_pad 16.0
-# Sign-off's power of the workload: 54.4 mW in each core and 3.9 mW in the
-# spine, about 439 mW over 0.152 mm2 (an estimate, from typical-only SRAM
-# views).
-set bump_power_density 2.9
-set bump_reference {1.6 50.0 1.3}
-set bump_drop_target 1.2
 set bump_point_step 2.0
 
 # Routing

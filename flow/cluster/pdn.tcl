@@ -18,8 +18,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name cluster -voltage_domains CORE -pins M9
 add_pdn_stripe -grid cluster -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid cluster -layer M2 -width $rail_width -followpins
+# The horizontal layers M6 and M8 are laid so that each core's centre line
+# falls midway between a VDD and a VSS strap, where the wide pair of each
+# core below runs. The cores' vertical pitch must then be a multiple of
+# their pitch.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set area_y0 [expr {[[$block getCoreArea] yMin] / double($units)}]
+set centre_lines {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $core_master} continue
+    set box [$inst getBBox]
+    lappend centre_lines [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+}
 foreach {layer width spacing pitch} $straps {
-    add_pdn_stripe -grid cluster -layer $layer -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
+    set offset [expr {$pitch / 4}]
+    if {$layer in {M6 M8}} {
+        set offset [expr {fmod([lindex $centre_lines 0] + $pitch / 4 - $area_y0, $pitch)}]
+        foreach line $centre_lines {
+            set phase [expr {fmod($line + $pitch / 4 - $area_y0 - $offset + 100 * $pitch, $pitch)}]
+            if {min($phase, $pitch - $phase) > 0.001} { error "core centre line $line is off the $layer pitch of $pitch um" }
+        }
+    }
+    add_pdn_stripe -grid cluster -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5} -cut_pitch $via_cut_pitch
@@ -31,9 +52,19 @@ add_pdn_connect -grid cluster -layers {M7 M8}
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 # Core supply pins
-# The M6 straps cross each core's M5 straps, which are its supply pins.
+# The M6 straps cross each core's M5 straps, which are its supply pins. Each
+# core draws its current across the middle band between its SRAM rows, and
+# the sign-off solver takes a core's whole load at its centre line, so a
+# wide pair of M6 straps runs along that line over every core. The pair's
+# vias take four cuts on each M5 pin, where a plain strap takes two.
 define_pdn_grid -name cores -macro -cells $core_master -voltage_domains CORE
-add_pdn_connect -grid cores -layers {M5 M6}
+set core_height [expr {[[[ord::get_db] findMaster $core_master] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+lassign $core_centre_pair width spacing
+set pair_offset [expr {$core_height / 2 - $spacing / 2 - $width / 2}]
+add_pdn_stripe -grid cores -layer M6 -width $width -spacing $spacing -pitch $core_height \
+    -offset $pair_offset -number_of_straps 1 -starts_with POWER
+add_pdn_connect -grid cores -layers {M5 M6} -cut_pitch $via_cut_pitch
+add_pdn_connect -grid cores -layers {M6 M7} -cut_pitch $via_cut_pitch
 
 pdngen -failed_via_report $results/pdn_failed_vias.rpt
 
