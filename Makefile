@@ -13,7 +13,7 @@ CLUSTER := $(BUILD)/ncc_cluster
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: cts-core route-core eco-core finish-core gds-core picture-core signoff-core check-hold check-hold-selftest
+.PHONY: cts-core route-core eco-core finish-core gds-core picture-core picture-cluster signoff-core check-hold check-hold-selftest
 .PHONY: tools-present views-core all floorplan-cluster place-cluster stitch-cluster htree-cluster cts-cluster \
         route-cluster finish-cluster gds-cluster signoff-cluster bumps-cluster check-cluster-floorplan synth-core synth-cluster floorplan-core place-core stitch-core \
         equiv-synth equiv-core check-floorplan check-slvt \
@@ -97,9 +97,16 @@ $(CORE)/final.gds: $(CORE)/final.odb flow/core/gds.py
 	DEF=$(CORE)/final.def GDS=$@ klayout -zz -r flow/core/gds.py > $(CORE)/logs/gds.log 2>&1 || { tail -20 $(CORE)/logs/gds.log; exit 1; }
 
 # The picture is of the routed core before the fillers, which would hide the cells.
-runs/ncc_core_routed.png: $(CORE)/eco.odb flow/common/picture.tcl
-	DEF=$(abspath $(CORE)/eco.def) PNG=$(abspath $@) WIDTH=400 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init -no_splash flow/common/picture.tcl > $(CORE)/logs/picture.log 2>&1 || { tail -20 $(CORE)/logs/picture.log; exit 1; }
+runs/ncc_core_routed.png: $(CORE)/eco.odb flow/pictures/picture.tcl flow/pictures/palette.py
+	DEF=$(abspath $(CORE)/eco.def) PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/pictures/picture.tcl > $(CORE)/logs/picture.log 2>&1 || { tail -20 $(CORE)/logs/picture.log; exit 1; }
+	klayout -zz -rd png=$(abspath $@) -r flow/pictures/palette.py
+
+runs/ncc_cluster_routed.png: $(CLUSTER)/final.odb $(CORE_VIEWS)/ncc_core.lef flow/pictures/picture.tcl flow/pictures/palette.py
+	@mkdir -p $(CLUSTER)/logs
+	LEFS=$(abspath $(CORE_VIEWS)/ncc_core.lef) DEF=$(abspath $(CLUSTER)/final.def) PNG=$(abspath $@) WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/pictures/picture.tcl > $(CLUSTER)/logs/picture.log 2>&1 || { tail -20 $(CLUSTER)/logs/picture.log; exit 1; }
+	klayout -zz -rd png=$(abspath $@) -r flow/pictures/palette.py
 
 # core views for the cluster, one corner a session, from the routed core
 # $(call core_view,CORNER,ROLE[,NAME=VALUE])
@@ -182,11 +189,19 @@ route-cluster: $(CLUSTER)/route.odb
 finish-cluster: $(CLUSTER)/final.odb
 gds-cluster: $(CLUSTER)/final.gds
 
-signoff-cluster: $(CLUSTER)/final.gds
+signoff-cluster: $(CLUSTER)/final.gds signoff/ncc_cluster_bumps.toml
 	signoff run signoff/ncc_cluster.toml
 
-bumps-cluster: $(CLUSTER)/pdn.odb
-	IN_DB=$(CLUSTER)/pdn.odb $(call layout,flow/cluster/bumps.tcl,$(CLUSTER)/logs/bumps.log)
+# The bump list is generated from the power grid and committed, since
+# sign-off's configuration includes it.
+$(CLUSTER)/bumps.sha256: $(CLUSTER)/pdn.odb FORCE
+	$(call checksum,$@,$(CLUSTER)/pdn.odb flow/cluster/bumps.tcl flow/cluster/config.tcl,$(TOOL_VERSIONS))
+
+signoff/ncc_cluster_bumps.toml: $(CLUSTER)/bumps.sha256
+	@mkdir -p $(CLUSTER)/logs
+	IN_DB=$(CLUSTER)/pdn.odb BUMPS=$@ $(call layout,flow/cluster/bumps.tcl,$(CLUSTER)/logs/bumps.log)
+
+bumps-cluster: signoff/ncc_cluster_bumps.toml
 
 check-cluster-floorplan: $(CLUSTER)/stitch.odb
 	python3 checks/cluster_floorplan_check.py $(CLUSTER)/stitch.def
@@ -200,8 +215,9 @@ eco-core: $(CORE)/eco.odb
 finish-core: $(CORE)/final.odb
 gds-core: $(CORE)/final.gds
 picture-core: runs/ncc_core_routed.png
+picture-cluster: runs/ncc_cluster_routed.png
 
-signoff-core: $(CORE)/final.gds
+signoff-core: $(CORE)/final.gds views-core
 	signoff run signoff/ncc_core.toml
 
 check-hold: $(CORE)/final.odb
@@ -224,6 +240,10 @@ check-floorplan: $(CORE)/stitch.odb
 check-floorplan-selftest:
 	python3 checks/floorplan_check.py --self-test
 
+# the same targets on the finished core, with utilization held to its target
+check-outline: $(CORE)/final.odb
+	python3 checks/floorplan_check.py --routed $(CORE)/final.def
+
 check-slvt: $(CORE)/stitch.odb $(CLUSTER_NETLIST)
 	python3 checks/vt_share.py $(CORE)/stitch.def
 	python3 checks/vt_share.py $(CLUSTER_NETLIST)
@@ -244,12 +264,22 @@ early-cluster: $(CLUSTER_NETLIST)
 signoff-design: design-core design-cluster
 signoff-early: early-core early-cluster
 
+# Every level from committed files, then the own checks. Each step is a
+# make of its own, so that later steps see the files that earlier ones made;
+# all of them run, and any failure fails the whole.
+SIGNOFF_STEPS := signoff-core signoff-cluster own-checks
+
 signoff:
-	signoff run signoff/ncc_core.toml
-	signoff run signoff/ncc_cluster.toml
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step $$(date -u +%H:%M:%S)"; \
+	    $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
+	done; \
+	echo "== signoff $$(date -u +%H:%M:%S): $${failed:-no step} failed"; \
+	test -z "$$failed"
 
 # CI: every step runs, and the summary line counts them
-TEST_STEPS := design-core design-cluster stitch-core equiv-core early-core early-cluster check-floorplan check-floorplan-selftest check-slvt own-checks-selftest check-hold-selftest
+TEST_STEPS := design-core design-cluster stitch-core equiv-core early-core early-cluster check-floorplan check-floorplan-selftest check-slvt own-checks-selftest check-hold-selftest handoff-selftest
 
 test:
 	@passed=0; failed=0; \
@@ -392,9 +422,12 @@ xcheck-selftest:
 	@printf '%s\n' tests/cases/xcheck_unreset_core.v $(XCHECK_BENCH) tb/xcheck/ncc_core_xcheck_tb.sv > $(XCHECK)/selftest.f
 	checks/expect_failure.sh 'FAIL ev_out_valid' $(call simulate,$(XCHECK)/selftest.f,ncc_core_xcheck_tb,1)
 
-own-checks: check-flat check-clocks check-shares scan-sim xcheck
+own-checks: check-outline check-flat check-clocks check-shares scan-sim xcheck
 own-checks-selftest: check-flat-selftest check-clocks-selftest check-shares-selftest scan-sim-selftest xcheck-selftest
 
-.PHONY: check-flat check-clocks check-shares scan-sim scan-sim-core scan-sim-cluster xcheck xcheck-core xcheck-cluster \
+.PHONY: check-outline check-flat check-clocks check-shares scan-sim scan-sim-core scan-sim-cluster xcheck xcheck-core xcheck-cluster \
         own-checks own-checks-selftest check-flat-selftest check-clocks-selftest check-shares-selftest \
         scan-sim-selftest xcheck-selftest
+
+# hand-off views and reports
+include flow/handoff/handoff.mk

@@ -1,0 +1,1140 @@
+#!/usr/bin/env python3
+"""Hand-off views and reports of ncc_core and ncc_cluster: handoff.py COMMAND ..."""
+
+import argparse
+import csv
+import datetime
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+import textwrap
+import tomllib
+
+REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(REPO, "checks"))
+sys.dont_write_bytecode = True
+import flat_check  # noqa: E402
+
+CORNERS = ("SS", "TT", "FF")
+FLAT_CORNERS = ("SS", "FF")
+MODES = ("func", "shift")
+CORES = tuple(f"u_core_{side}{row}" for side in "lr" for row in range(4))
+IR_TOTAL = 2.5
+
+
+class Failure(Exception):
+    pass
+
+
+def relative(path):
+    return os.path.relpath(os.path.abspath(path), REPO)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def need(path, what):
+    if not os.path.exists(path):
+        raise Failure(f"{what} is missing: {path}")
+    return path
+
+
+def read_report(folder, level):
+    path = need(os.path.join(folder, "report.json"), f"the sign-off report of {level}")
+    try:
+        with open(path) as source:
+            report = json.load(source)
+    except json.JSONDecodeError as error:
+        raise Failure(f"{path} cannot be read: {error}")
+    if report.get("top") != level:
+        raise Failure(f"{path} is a sign-off run of {report.get('top')}, not of {level}")
+    return report
+
+
+def stale_inputs(report, judged):
+    """Inputs of a sign-off run, among those that judged() selects, whose files have changed since."""
+    changed = []
+    for path, digest in sorted(report.get("inputs", {}).items()):
+        if not judged(path):
+            continue
+        if not os.path.exists(os.path.join(REPO, path)):
+            changed.append(f"{path} (gone)")
+        elif sha256(os.path.join(REPO, path)) != digest:
+            changed.append(path)
+    return changed
+
+
+def layout_input(path):
+    return path.startswith(("build/", "sdc/", "signoff/"))
+
+
+def write_text(path, lines):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path + ".part", "w") as out:
+        out.write("\n".join(lines) + "\n")
+    os.replace(path + ".part", path)
+
+
+def finish(report_path, lines):
+    """Writes a report and prints its verdict; 1 where it holds failures."""
+    write_text(report_path, lines)
+    failed = [line for line in lines if line.startswith("FAIL")]
+    for line in failed + [lines[-1], f"written to {relative(report_path)}"]:
+        print(line)
+    return 1 if failed else 0
+
+
+# sign-off run of a level
+
+def check_signoff(level, folder, stamp):
+    report = read_report(folder, level)
+    if report.get("not_run"):
+        raise Failure(f"{folder} is a partial sign-off run of {level} (left out: {', '.join(report['not_run'][:6])} ..)")
+    changed = stale_inputs(report, layout_input)
+    if changed:
+        raise Failure(f"the sign-off run in {folder} judged other files than the current ones of {level}: "
+                      f"changed since are {', '.join(changed)}; run the sign-off of {level} again")
+    for corner in CORNERS:
+        need(os.path.join(folder, "parasitics", f"{corner}.spef"), f"sign-off's {corner} extraction of {level}")
+    need(os.path.join(folder, "layout", "final.v"), f"sign-off's netlist of {level}")
+    lines = [f"{path} {digest}" for path, digest in sorted(report["inputs"].items())]
+    text = "\n".join([f"{level} {report.get('verdict')}"] + lines) + "\n"
+    if os.path.exists(stamp):
+        with open(stamp) as source:
+            if source.read() == text:
+                text = None
+    if text:
+        write_text(stamp, text.splitlines())
+    print(f"{level}: sign-off run in {relative(folder)} says {report.get('verdict')}, on the current layout")
+
+
+# core abstract
+
+def lef_pins(path):
+    """Size and pins of the one macro of a LEF: ((width, height), {pin: (use, [(layer, rect)])})."""
+    size = None
+    pins = {}
+    pin = layer = None
+    with open(need(path, "the core's abstract")) as source:
+        for number, line in enumerate(source, 1):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            key = words[0]
+            try:
+                if key == "SIZE" and pin is None:
+                    size = (float(words[1]), float(words[3]))
+                elif key == "PIN":
+                    pin = words[1]
+                    pins[pin] = ["SIGNAL", []]
+                    layer = None
+                elif key == "USE" and pin is not None:
+                    pins[pin][0] = words[1]
+                elif key == "LAYER" and pin is not None:
+                    layer = words[1]
+                elif key == "RECT" and pin is not None:
+                    if layer is None:
+                        raise Failure(f"{path}:{number}: RECT before a LAYER")
+                    pins[pin][1].append((layer, tuple(float(value) for value in words[1:5])))
+                elif key == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif key == "OBS":
+                    pin = None
+            except (IndexError, ValueError):
+                raise Failure(f"{path}:{number}: line not understood: {line.strip()[:80]}")
+    if size is None or not pins:
+        raise Failure(f"{path} has no macro size or no pins")
+    return size, pins
+
+
+def edge_of(rect, size, tolerance=0.0005):
+    x0, y0, x1, y1 = rect
+    width, height = size
+    sides = []
+    if abs(x0) <= tolerance:
+        sides.append("west")
+    if abs(x1 - width) <= tolerance:
+        sides.append("east")
+    if abs(y0) <= tolerance:
+        sides.append("south")
+    if abs(y1 - height) <= tolerance:
+        sides.append("north")
+    return sides
+
+
+def check_lef(path, report_path):
+    size, pins = lef_pins(path)
+    width, height = size
+    lines = [f"Abstract of ncc_core: {relative(path)}", f"size {width:.3f} x {height:.3f} um", ""]
+    failures = []
+
+    signals = {name: shapes for name, (use, shapes) in pins.items() if use not in ("POWER", "GROUND")}
+    supplies = {name: (use, shapes) for name, (use, shapes) in pins.items() if use in ("POWER", "GROUND")}
+    sides = {}
+    layers = {}
+    for name, shapes in sorted(signals.items()):
+        if not shapes:
+            failures.append(f"lef_pins: {name} has no shape")
+            continue
+        for layer, rect in shapes:
+            layers[layer] = layers.get(layer, 0) + 1
+            where = edge_of(rect, size)
+            for side in where or ["inside"]:
+                sides.setdefault(side, set()).add(name)
+            if "west" not in where:
+                failures.append(f"lef_pins: {name} has a {layer} shape at x {rect[0]:.3f} to {rect[2]:.3f} um, "
+                                f"off the west edge that faces the spine")
+    elsewhere = sorted(set().union(*[names for side, names in sides.items() if side != "west"]))
+    lines.append(f"signal pins: {len(signals)}, {len(sides.get('west', ()))} on the west edge, "
+                 f"{len(elsewhere)} elsewhere" + (f" ({', '.join(elsewhere[:6])})" if elsewhere else ""))
+    lines.append("signal pin layers: " + ", ".join(f"{layer} {count} shapes" for layer, count in sorted(layers.items())))
+    if signals.get("clk"):
+        _, rect = signals["clk"][0]
+        clk_y = (rect[1] + rect[3]) / 2
+        lines.append(f"clk at y {clk_y:.3f} um, {clk_y - height / 2:+.3f} um from the middle of the west edge")
+    else:
+        failures.append("lef_pins: no clk pin")
+    west = sorted((rect[1] + rect[3]) / 2 for shapes in signals.values() for _, rect in shapes
+                  if "west" in edge_of(rect, size))
+    if len(west) > 1:
+        lines.append(f"west-edge pins span y {west[0]:.3f} to {west[-1]:.3f} um, closest pitch "
+                     f"{min(b - a for a, b in zip(west, west[1:])):.3f} um")
+
+    lines.append("")
+    for kind in ("POWER", "GROUND"):
+        if not any(use == kind for use, _ in supplies.values()):
+            failures.append(f"lef_supplies: no {kind.lower()} pin")
+    for name, (use, shapes) in sorted(supplies.items()):
+        shape_layers = sorted({layer for layer, _ in shapes})
+        straps = sorted({round((rect[0] + rect[2]) / 2, 3) for layer, rect in shapes if rect[3] - rect[1] > height / 2})
+        lines.append(f"{name} ({use.lower()}): {len(shapes)} shapes on {', '.join(shape_layers) or 'no layer'}, "
+                     f"{len(straps)} full-height straps")
+        for layer in shape_layers:
+            if layer != "M5":
+                failures.append(f"lef_supplies: {name} has shapes on {layer}, and the supplies must be on M5 alone")
+        if not shapes:
+            failures.append(f"lef_supplies: {name} has no shape")
+    lines.append("")
+    for failure in failures:
+        lines.append("FAIL  " + failure)
+    lines.append("abstract: " + ("FAIL" if failures else "PASS"))
+    if report_path:
+        return finish(report_path, lines)
+    print("\n".join(lines))
+    return 1 if failures else 0
+
+
+# port budgets
+
+def budget_lines(sdc_path):
+    """Port delays of an SDC in order: (heading, command, clock, side, value, ports)."""
+    clocks = {}
+    variables = {}
+    found = []
+    heading = ""
+    comment = []
+    with open(need(sdc_path, "the core's constraints")) as source:
+        for number, line in enumerate(source, 1):
+            text = line.strip()
+            if text.startswith("#"):
+                comment.append(text.lstrip("# ").strip())
+                continue
+            if not text:
+                if comment:
+                    heading = comment[0]
+                comment = []
+                continue
+            if comment:
+                heading = comment[0]
+                comment = []
+            match = re.match(r"set (\w+) \[at_mean_arrival (\w+)\]$", text)
+            if match:
+                clocks[match.group(1)] = match.group(2)
+                continue
+            match = re.match(r"set (\w+) \[get_ports \{([^}]*)\}\]$", text)
+            if match:
+                variables[match.group(1)] = match.group(2).split()
+                continue
+            if not re.match(r"set_(input|output)_delay\b", text):
+                continue
+            match = re.match(r"(set_(?:input|output)_delay) \{\*\}\$(\w+) -(max|min) (\S+) (.+)$", text)
+            target = match and (re.fullmatch(r"\[get_ports \{([^}]*)\}\]", match.group(5))
+                                or re.fullmatch(r"\[get_ports (\S+)\]", match.group(5))
+                                or re.fullmatch(r"\$(\w+)", match.group(5)))
+            if not target:
+                raise Failure(f"{sdc_path}:{number}: port delay not understood: {text[:80]}")
+            command, clock_variable, side, value = match.groups()[:4]
+            if clock_variable not in clocks:
+                raise Failure(f"{sdc_path}:{number}: ${clock_variable} is not set from at_mean_arrival")
+            if match.group(5).startswith("$"):
+                if target.group(1) not in variables:
+                    raise Failure(f"{sdc_path}:{number}: ${target.group(1)} is not a set of ports")
+                ports = variables[target.group(1)]
+            else:
+                ports = target.group(1).split()
+            found.append((heading, command, clocks[clock_variable], side, float(value), ports))
+    if not found:
+        raise Failure(f"{sdc_path} has no port delays")
+    return found
+
+
+def budget_groups(found):
+    """Port groups in order: {ports: {heading, clock, input, output}} with (min, max) for each direction."""
+    groups = {}
+    for heading, command, clock, side, value, ports in found:
+        key = tuple(ports)
+        group = groups.setdefault(key, {"heading": heading, "clock": clock})
+        if group["clock"] != clock:
+            raise Failure(f"{' '.join(ports)} are given delays on {group['clock']} and on {clock}")
+        direction = "input" if command == "set_input_delay" else "output"
+        window = group.setdefault(direction, {})
+        if side in window:
+            raise Failure(f"{' '.join(ports)} have two -{side} {direction} delays")
+        window[side] = value
+    for ports, group in groups.items():
+        for direction in ("input", "output"):
+            if direction in group and set(group[direction]) != {"min", "max"}:
+                raise Failure(f"{' '.join(ports)} have only a -{next(iter(group[direction]))} {direction} delay")
+    return groups
+
+
+def clock_periods(sdc_path):
+    periods = {}
+    with open(sdc_path) as source:
+        for line in source:
+            match = re.match(r"create_clock -name (\w+) -period (\S+)", line.strip())
+            if match:
+                periods[match.group(1)] = float(match.group(2))
+    if not periods:
+        raise Failure(f"{sdc_path} creates no clock")
+    return periods
+
+
+def port_budgets(sdc_path, signoff, sdc_out, table_out):
+    groups = budget_groups(budget_lines(sdc_path))
+    periods = clock_periods(sdc_path)
+    sdc = [f"# ncc_core port budgets (ps), taken from {relative(sdc_path)}",
+           "",
+           "# Each budget counts from the mean clock arrival at the core's own registers. With the",
+           "# sign-off command's sdc.tcl loaded, at_mean_arrival picks the register nearest that mean;",
+           "# without it the delays count from the clock edge, and that arrival must be added.",
+           "if {[llength [info commands at_mean_arrival]]} {",
+           "    set core_clock [at_mean_arrival clk]",
+           "    set ring_clock [at_mean_arrival ring_clk]",
+           "} else {",
+           "    set core_clock {-clock clk}",
+           "    set ring_clock {-clock ring_clk}",
+           "}"]
+    heading = None
+    for ports, group in groups.items():
+        if group["heading"] != heading:
+            heading = group["heading"]
+            sdc += ["", f"# {heading}"]
+        clock = "$core_clock" if group["clock"] == "clk" else "$ring_clock"
+        for direction in ("input", "output"):
+            if direction not in group:
+                continue
+            for side in ("max", "min"):
+                sdc.append(f"set_{direction}_delay {{*}}{clock} -{side} {group[direction][side]:g} "
+                           f"[get_ports {{{' '.join(ports)}}}]")
+    write_text(sdc_out, sdc)
+
+    table = [".. list-table:: Core port budgets (ps, from the mean clock arrival at the core's registers)",
+             "   :header-rows: 1",
+             "",
+             "   * - ports", "     - clock", "     - input max", "     - output max", "     - min",
+             "     - left to the core"]
+    for ports, group in groups.items():
+        shown = ", ".join(f"``{port}``" for port in compact_ports(ports))
+        period = periods[group["clock"]]
+        left = [period - group[direction]["max"] for direction in ("input", "output") if direction in group]
+        table += [f"   * - {shown}",
+                  f"     - {group['clock']}",
+                  f"     - {group['input']['max']:g}" if "input" in group else "     -",
+                  f"     - {group['output']['max']:g}" if "output" in group else "     -",
+                  f"     - {min(group[direction]['min'] for direction in ('input', 'output') if direction in group):g}",
+                  f"     - {min(left):g}"]
+    figures = read_report(signoff, "ncc_core").get("figures", {})
+    arrivals = []
+    for clock in sorted({group["clock"] for group in groups.values()}):
+        times = [figures.get(f"clock_arrival_{clock}_func_{corner}_ns") for corner in CORNERS]
+        if None in times:
+            raise Failure(f"the sign-off report in {signoff} has no mean arrival of {clock} at every corner")
+        arrivals.append(f"``{clock}`` " + ", ".join(f"{1000 * time:.1f} ps at {corner}" for time, corner in zip(times, CORNERS)))
+    table += ["", "At sign-off the mean clock arrival at the core's registers, counted from its pin, is "
+              + "; ".join(arrivals) + "."]
+    write_text(table_out, table)
+    print(f"port budgets: {len(groups)} port groups from {relative(sdc_path)}")
+    return 0
+
+
+def compact_ports(ports):
+    """scan_in[0] .. scan_in[6] as scan_in[6:0]; other names as they are."""
+    shown = []
+    runs = {}
+    for port in ports:
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", port)
+        if match:
+            runs.setdefault(match.group(1), []).append(int(match.group(2)))
+            if len(runs[match.group(1)]) == 1:
+                shown.append(("bus", match.group(1)))
+        else:
+            shown.append(("name", port))
+    names = []
+    for kind, name in shown:
+        if kind == "name":
+            names.append(name)
+            continue
+        bits = sorted(runs[name])
+        if bits == list(range(bits[0], bits[-1] + 1)) and len(bits) > 1:
+            names.append(f"{name}[{bits[-1]}:{bits[0]}]")
+        else:
+            names.extend(f"{name}[{bit}]" for bit in bits)
+    return names
+
+
+# bumps
+
+def bump_points(toml_path):
+    with open(need(toml_path, "the cluster's bump list"), "rb") as source:
+        text = source.read()
+    header = re.search(rb"# (\d+) bumps a rail at ([\d.]+) x ([\d.]+) um, ([\d.]+) um pads", text)
+    if not header:
+        raise Failure(f"{toml_path} has no line with the bump count, pitch and pad size")
+    count, pitch_x, pitch_y, pad = (float(value) for value in header.groups())
+    sources = tomllib.loads(text.decode()).get("power", {}).get("sources", {})
+    if not sources:
+        raise Failure(f"{toml_path} has no power.sources")
+    return int(count), (pitch_x, pitch_y), pad, sources
+
+
+def group_bumps(points, pad):
+    """Feed points of one net, each with the number of the pad that it lies under (first seen, first)."""
+    numbers = []
+    centres = []
+    for layer, x, y in points:
+        for index, (cx, cy, members) in enumerate(centres):
+            if abs(x - cx) <= pad and abs(y - cy) <= pad:
+                numbers.append(index)
+                members.append((x, y))
+                break
+        else:
+            centres.append((x, y, [(x, y)]))
+            numbers.append(len(centres) - 1)
+    return numbers, len(centres)
+
+
+def bumps_csv(toml_path, csv_path):
+    count, pitch, pad, sources = bump_points(toml_path)
+    rows = []
+    for net in sorted(sources):
+        points = sources[net]
+        numbers, found = group_bumps(points, pad)
+        if found != count:
+            raise Failure(f"{toml_path}: {net} has feed points under {found} pads, and the file says {count} a rail")
+        for (layer, x, y), number in zip(points, numbers):
+            rows.append((net, number, layer, f"{x:.3f}", f"{y:.3f}", f"{pad:g}"))
+    os.makedirs(os.path.dirname(os.path.abspath(csv_path)), exist_ok=True)
+    with open(csv_path + ".part", "w", newline="") as out:
+        writer = csv.writer(out)
+        writer.writerow(("net", "bump", "layer", "x_um", "y_um", "pad_um"))
+        writer.writerows(rows)
+    os.replace(csv_path + ".part", csv_path)
+    print(f"bumps: {count} a rail at {pitch[0]:.2f} x {pitch[1]:.2f} um, {pad:g} um pads, "
+          + ", ".join(f"{net} {len(points)} feed points" for net, points in sorted(sources.items())))
+    return 0
+
+
+# flat sessions
+
+def read_flat(directory, mode, corner):
+    try:
+        return flat_check.read_session(directory, mode, corner)
+    except flat_check.Failure as error:
+        raise Failure(str(error))
+
+
+def same_session(reused, rerun):
+    """The first line where a flat session and its rerun differ, or None."""
+    with open(reused) as first, open(rerun) as second:
+        for number, (left, right) in enumerate(zip(first, second), 1):
+            if left != right:
+                return number, left.strip()[:80], right.strip()[:80]
+    if os.path.getsize(reused) != os.path.getsize(rerun):
+        return "end", "", ""
+    return None
+
+
+def parse_clock_paths(path):
+    """{(kind, side, start, end): {...}} from a clock path session."""
+    paths = {}
+    block = None
+    text = []
+    ended = False
+    with open(need(path, "a clock path session")) as source:
+        for line in source:
+            if line.startswith("path "):
+                block = line.split()[1:]
+                text = []
+            elif line.startswith("end path"):
+                if block is None:
+                    raise Failure(f"{path}: end path without a path")
+                entry = read_path_report(block, text, path)
+                paths[entry["key"]] = entry
+                block = None
+            elif line.strip() == "end" and block is None:
+                ended = True
+            elif block is not None:
+                text.append(line.rstrip("\n"))
+    if not ended:
+        raise Failure(f"{path} stops before its end line: the session did not finish")
+    return paths
+
+
+PIN_LINE = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\(")
+
+
+def read_path_report(words, text, source):
+    if words[0] == "crossing":
+        side, group, start_owner, end_owner, _, start, end = words[1:8]
+    elif words[0] == "worst":
+        side, _, start, end = words[1:5]
+        group, start_owner, end_owner = "worst", "", ""
+    else:
+        raise Failure(f"{source}: path of an unknown kind {words[0]}")
+    body = "\n".join(text)
+    if "No paths found" in body or "data arrival time" not in body:
+        raise Failure(f"{source}: no path from {start} to {end} ({side}) in the rerun")
+    launch_part, capture_part = body.split("data arrival time", 1)
+    edge = None
+    launch = []
+    for line in launch_part.splitlines():
+        match = PIN_LINE.match(line)
+        if match:
+            launch.append((match.group(3), float(match.group(2))))
+    capture = []
+    for line in capture_part.splitlines():
+        if edge is None:
+            found = re.match(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock \S+ \((?:rise|fall) edge\)", line)
+            if found:
+                edge = float(found.group(2))
+        if "data required time" in line:
+            break
+        match = PIN_LINE.match(line)
+        if match:
+            capture.append((match.group(3), float(match.group(2))))
+    crpr = re.search(r"^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism", body, re.M)
+    slack = re.search(r"^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", body, re.M)
+    bounded = re.search(r"^\s*-?[\d.]+\s+-?[\d.]+\s+max_delay$", capture_part, re.M)
+    if not slack or (edge is None and not bounded):
+        raise Failure(f"{source}: the report of {start} -> {end} has no slack or no capture edge")
+    if bounded:
+        capture = []
+    branch = None
+    for (launch_pin, launch_time), (capture_pin, capture_time) in zip(launch, capture):
+        if launch_pin != capture_pin:
+            break
+        branch = (launch_pin, launch_time, capture_time - edge)
+    return {"key": (group, side, start, end), "group": group, "side": side, "from": start_owner, "to": end_owner,
+            "start": start, "end": end, "slack": float(slack.group(1)),
+            "crpr": abs(float(crpr.group(1))) if crpr else 0.0, "branch": branch}
+
+
+def pair_kind(entry):
+    group, start, end = entry["group"], entry["from"], entry["to"]
+    if group == "core_to_core":
+        return "mirror" if start[-1] == end[-1] and start[-2] != end[-2] else "ring"
+    if group == "spine_to_core" and start == "port":
+        return "port_to_core"
+    return group
+
+
+# reports
+
+def signoff_slack_table(report, level):
+    figures = report.get("figures", {})
+    lines = [f"{level}: sign-off verdict {report.get('verdict')}",
+             f"{'mode':6} {'corner':6} {'setup':>8} {'hold':>8}"]
+    for mode in MODES:
+        for corner in CORNERS:
+            setup = figures.get(f"setup_slack_{mode}_{corner}_ns")
+            hold = figures.get(f"hold_slack_{mode}_{corner}_ns")
+            if setup is None or hold is None:
+                raise Failure(f"the sign-off report of {level} has no slack figures for {mode} {corner}")
+            lines.append(f"{mode:6} {corner:6} {1000 * setup:8.1f} {1000 * hold:8.1f}")
+    return lines
+
+
+def timing_report(flat_dir, paths_dir, core_signoff, cluster_signoff, report_path, pairs_csv):
+    lines = ["Timing of ncc_core and ncc_cluster (ps)", ""]
+    lines.append(f"Each level on its own, from its sign-off run ({relative(core_signoff)}, {relative(cluster_signoff)}):")
+    for level, folder in (("ncc_core", core_signoff), ("ncc_cluster", cluster_signoff)):
+        lines += signoff_slack_table(read_report(folder, level), level)
+    lines.append("")
+
+    sessions = {}
+    for mode in MODES:
+        for corner in FLAT_CORNERS:
+            sessions[(mode, corner)] = session = read_flat(flat_dir, mode, corner)
+            if session["parasitics"] != ["extracted", "signoff", "signoff"]:
+                raise Failure(f"{session['path']} is timed on {' '.join(session['parasitics'])} parasitics, "
+                              "not on sign-off's extraction of both levels; run the sign-off of both levels first")
+            rerun = os.path.join(paths_dir, f"{mode}_{corner}.txt.flat")
+            differs = same_session(session["path"], need(rerun, "the rerun of a flat session"))
+            if differs:
+                raise Failure(f"{session['path']} is not what its inputs give now (line {differs[0]}: "
+                              f"'{differs[1]}' against '{differs[2]}' in {rerun}); run make check-flat again")
+
+    judged = []
+    failures, _ = flat_check.judge_timing(flat_dir, judged.append)
+    lines += judged
+    lines += ["FAIL  " + failure for failure in failures]
+    lines.append("flat timing: " + ("FAIL" if failures else "PASS"))
+    lines.append("")
+
+    rows = []
+    for (mode, corner), session in sessions.items():
+        found = parse_clock_paths(os.path.join(paths_dir, f"{mode}_{corner}.txt"))
+        listed = [("worst", side, values[1], values[2], values[0]) for side, values in session["worst"].items()]
+        listed += [(group, side, start_pin, end_pin, slack)
+                   for side, group, start, end, slack, start_pin, end_pin in session["crossing"]]
+        for group, side, start, end, slack in listed:
+            entry = found.get((group, side, start, end))
+            if entry is None:
+                raise Failure(f"the clock path session {mode} {corner} lacks {group} {side} {start} -> {end}")
+            if abs(entry["slack"] - slack) > 0.01:
+                raise Failure(f"{mode} {corner} {side} {start} -> {end}: slack {entry['slack']:.3f} in the rerun, "
+                              f"{slack:.3f} in the flat session")
+            rows.append((mode, corner, entry))
+
+    lines.append("Launch and capture clock paths of the worst paths and of each pair across the core boundary.")
+    lines.append("The branch is the last pin that both clock paths pass, and the pessimism given back is OCV on the")
+    lines.append("common part. A path from a port starts at the register that its input delay refers to, and gets")
+    lines.append("none back. Worst pair of each kind:")
+    lines.append(f"{'mode':5} {'corner':6} {'side':5} {'kind':13} {'pairs':>5} {'slack':>8} {'CRPR':>6}  "
+                 f"{'branch (arrival early/late)':34} pair")
+    kinds = {}
+    for mode, corner, entry in rows:
+        kind = pair_kind(entry)
+        kinds.setdefault((mode, corner, entry["side"], kind), []).append(entry)
+    order = ["worst", "mirror", "ring", "spine_to_core", "port_to_core", "core_to_spine"]
+    for (mode, corner, side, kind), entries in sorted(kinds.items(), key=lambda item: (
+            MODES.index(item[0][0]), FLAT_CORNERS.index(item[0][1]), item[0][2] == "hold", order.index(item[0][3]))):
+        worst = min(entries, key=lambda entry: entry["slack"])
+        branch = describe_branch(worst["branch"])
+        pair = f"{worst['from']} -> {worst['to']}" if worst["from"] else f"{worst['start']} -> {worst['end']}"
+        lines.append(f"{mode:5} {corner:6} {side:5} {kind:13} {len(entries):5} {worst['slack']:8.1f} "
+                     f"{worst['crpr']:6.1f}  {branch:34} {pair}")
+    lines.append("")
+    lines.append("Branch points of the pairs:")
+    for kind in order[1:]:
+        points = {}
+        for mode, corner, entry in rows:
+            if pair_kind(entry) == kind and entry["branch"]:
+                points.setdefault(entry["branch"][0], []).append(entry["crpr"])
+        if points:
+            lines.append(f"  {kind:13} " + "; ".join(
+                f"{pin} ({len(values)} paths, CRPR {min(values):.1f} to {max(values):.1f})"
+                for pin, values in sorted(points.items())))
+    lines.append(f"Every pair with its clock paths: {relative(pairs_csv)}")
+
+    os.makedirs(os.path.dirname(os.path.abspath(pairs_csv)), exist_ok=True)
+    with open(pairs_csv + ".part", "w", newline="") as out:
+        writer = csv.writer(out)
+        writer.writerow(("mode", "corner", "side", "kind", "from", "to", "slack_ps", "crpr_ps", "branch",
+                         "branch_launch_ps", "branch_capture_ps", "start", "end"))
+        for mode, corner, entry in rows:
+            branch = entry["branch"] or ("", "", "")
+            writer.writerow((mode, corner, entry["side"], pair_kind(entry), entry["from"], entry["to"],
+                             f"{entry['slack']:.3f}", f"{entry['crpr']:.3f}", branch[0],
+                             f"{branch[1]:.3f}" if branch[0] else "", f"{branch[2]:.3f}" if branch[0] else "",
+                             entry["start"], entry["end"]))
+    os.replace(pairs_csv + ".part", pairs_csv)
+    lines += ["", "timing: " + ("FAIL, see the flat judgement above" if failures else "PASS")]
+    return finish(report_path, lines)
+
+
+def describe_branch(branch):
+    if not branch:
+        return "none"
+    pin, launch, capture = branch
+    return f"{pin} {min(launch, capture):.1f}/{max(launch, capture):.1f}"
+
+
+def clocks_report(flat_dir, report_path, sinks_csv):
+    judged = []
+    failures, _ = flat_check.judge_clocks(flat_dir, judged.append)
+    sessions = {corner: read_flat(flat_dir, "func", corner) for corner in FLAT_CORNERS}
+    lines = ["Clock of ncc_cluster, flat, with sign-off's extraction of both levels (ps from the clk pin)", ""]
+    lines += judged
+    lines += ["FAIL  " + failure for failure in failures]
+    lines.append("flat clocks: " + ("FAIL" if failures else "PASS"))
+    lines.append("")
+
+    merged = {}
+    for corner, session in sessions.items():
+        for pin, early, late, owner, master, clock in session["sink"]:
+            merged.setdefault((pin, clock), {"owner": owner, "master": master})[corner] = (early, late)
+    lines.append("Latency of every flop and SRAM clock pin, by owner and clock (late arrival, min / mean / max):")
+    lines.append(f"{'owner':10} {'clock':8} {'pins':>6} {'SRAMs':>5}  " + "  ".join(
+        f"{corner + ' min':>7} {corner + ' mean':>8} {corner + ' max':>7}" for corner in FLAT_CORNERS))
+    owners = {}
+    for (pin, clock), entry in merged.items():
+        owners.setdefault((entry["owner"], clock), []).append(entry)
+    for (owner, clock), entries in sorted(owners.items()):
+        figures = []
+        for corner in FLAT_CORNERS:
+            late = [entry[corner][1] for entry in entries if corner in entry]
+            if not late:
+                raise Failure(f"{owner} has no {clock} sink timed at {corner}")
+            figures.append(f"{min(late):7.1f} {sum(late) / len(late):8.1f} {max(late):7.1f}")
+        srams = sum(1 for entry in entries if entry["master"].startswith("fake"))
+        lines.append(f"{owner:10} {clock:8} {len(entries):6} {srams:5}  " + "  ".join(figures))
+    for corner in FLAT_CORNERS:
+        late = [entry[corner][1] for (pin, clock), entry in merged.items() if clock == "clk" and corner in entry]
+        lines.append(f"clk at {corner}: {len(late)} pins, skew {max(late) - min(late):.1f} ps "
+                     f"(latest {max(late):.1f}, earliest {min(late):.1f})")
+    lines.append(f"Every pin at both corners: {relative(sinks_csv)}")
+
+    os.makedirs(os.path.dirname(os.path.abspath(sinks_csv)), exist_ok=True)
+    with open(sinks_csv + ".part", "w", newline="") as out:
+        writer = csv.writer(out)
+        writer.writerow(("pin", "owner", "cell", "clock") + tuple(
+            f"{corner}_{edge}_ps" for corner in FLAT_CORNERS for edge in ("early", "late")))
+        for (pin, clock), entry in sorted(merged.items()):
+            times = []
+            for corner in FLAT_CORNERS:
+                early, late = entry.get(corner, ("", ""))
+                times += [f"{early:.3f}" if early != "" else "", f"{late:.3f}" if late != "" else ""]
+            writer.writerow((pin, entry["owner"], entry["master"], clock, *times))
+    os.replace(sinks_csv + ".part", sinks_csv)
+    lines += ["", "clocks: " + ("FAIL, see the flat judgement above" if failures else "PASS")]
+    return finish(report_path, lines)
+
+
+def def_components(path, pattern):
+    """{name: (master, x_um, y_um, orient)} of the placed components whose names match."""
+    found = {}
+    units = None
+    statement = ""
+    inside = False
+    with open(need(path, "the cluster's final DEF")) as source:
+        for line in source:
+            if units is None:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                continue
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not inside:
+                continue
+            statement += " " + line.strip()
+            if not statement.rstrip().endswith(";"):
+                continue
+            match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+            statement = ""
+            if match and re.match(pattern, match.group(1)):
+                name, master, x, y, orient = match.groups()
+                found[name] = (master, int(x) / units, int(y) / units, orient)
+    if units is None:
+        raise Failure(f"{path} has no UNITS line")
+    return found
+
+
+def taps_report(flat_dir, def_path, lef_path, log_path, stamp, script, report_path):
+    recorded = stamp_sums(stamp).get(relative(script))
+    if recorded is None:
+        raise Failure(f"{stamp} does not record {relative(script)}")
+    if recorded != sha256(script):
+        raise Failure(f"{relative(script)} is not the script that built this layout's tree ({stamp} records another "
+                      "version); build the cluster again from its H-tree stage")
+    size, pins = lef_pins(lef_path)
+    if "clk" not in pins or not pins["clk"][1]:
+        raise Failure(f"{lef_path} has no clk pin")
+    _, (x0, y0, x1, y1) = pins["clk"][1][0]
+    placed = def_components(def_path, r"u_core_|htree_")
+    sessions = {corner: read_flat(flat_dir, "func", corner) for corner in FLAT_CORNERS}
+    lines = [f"H-tree of ncc_cluster: the taps and buffers that {relative(script)} built on this layout", ""]
+
+    with open(need(log_path, "the log of the H-tree stage")) as source:
+        built = [line.rstrip() for line in source if re.match(r"(H-tree|Tap|Taps|Leaf)\b", line)]
+    if not built:
+        raise Failure(f"{log_path} has no H-tree lines")
+    lines.append(f"As the stage reported it ({relative(log_path)}, estimated from placement):")
+    lines += ["  " + line for line in built]
+    lines.append("")
+
+    taps = {}
+    for core in CORES:
+        if core not in placed:
+            raise Failure(f"{def_path} has no placed {core}")
+        master, x, y, orient = placed[core]
+        if orient in ("N", "FS"):
+            left, right = x + x0, x + x1
+        elif orient in ("FN", "S"):
+            left, right = x + size[0] - x1, x + size[0] - x0
+        else:
+            raise Failure(f"{core} is placed {orient}, which this report does not handle")
+        bottom, top = (y + y0, y + y1) if orient in ("N", "FN") else (y + size[1] - y1, y + size[1] - y0)
+        taps[core] = ((left + right) / 2, (bottom + top) / 2, orient)
+    centres = {round(x, 3) for x in [(taps[f"u_core_l{row}"][0] + taps[f"u_core_r{row}"][0]) / 2 for row in range(4)]}
+    heights = sorted({round(tap[1], 3) for tap in taps.values()})
+    said = next((line for line in built if line.startswith("H-tree: centre line")), "")
+    match = re.search(r"centre line x ([\d.]+) um, taps at y ([\d., ]+) um", said)
+    if not match:
+        raise Failure(f"{log_path} does not give the centre line and the tap heights")
+    if centres != {float(match.group(1))} or heights != [float(value) for value in match.group(2).split(", ")]:
+        raise Failure(f"the taps of {def_path} (centre x {sorted(centres)}, y {heights}) are not where the "
+                      f"H-tree stage put them ({match.group(1)}; {match.group(2)})")
+
+    lines.append("Taps: each core's clk pin, and the arrival of clk at its first cell inside the core, flat, "
+                 f"with sign-off's extraction ({relative(flat_dir)}, ps):")
+    lines.append(f"{'tap':14} {'orient':6} {'x um':>8} {'y um':>8}  " + "  ".join(
+        f"{corner + ' early':>8} {corner + ' late':>8}" for corner in FLAT_CORNERS))
+    for core in CORES:
+        x, y, orient = taps[core]
+        times = []
+        for corner in FLAT_CORNERS:
+            if core not in sessions[corner]["tap"]:
+                raise Failure(f"{sessions[corner]['path']} has no tap line for {core}")
+            early, late = sessions[corner]["tap"][core]
+            times.append(f"{early:8.1f} {late:8.1f}")
+        lines.append(f"{core + '/clk':14} {orient:6} {x:8.3f} {y:8.3f}  " + "  ".join(times))
+    for corner in FLAT_CORNERS:
+        late = [late for _, late in sessions[corner]["tap"].values()]
+        lines.append(f"spread at {corner}: {max(late) - min(late):.1f} ps (late arrivals {min(late):.1f} to "
+                     f"{max(late):.1f})")
+    lines.append("")
+    lines.append(f"Buffers of the tree in the final layout ({relative(def_path)}); the htree_delay chains in front "
+                 "of the spine's leaf buffers come from the clock tree stage:")
+    lines.append(f"{'instance':22} {'cell':22} {'x um':>8} {'y um':>8} orient")
+    for name, (master, x, y, orient) in sorted(placed.items()):
+        if name.startswith("htree_"):
+            lines.append(f"{name:22} {master:22} {x:8.3f} {y:8.3f} {orient}")
+    lines += ["", "taps: as built"]
+    return finish(report_path, lines)
+
+
+IR_ITEM = re.compile(r"^(-?[\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (.*)$")
+
+
+def ir_drops(folder, level):
+    report = read_report(folder, level)
+    check = report.get("checks", {}).get("ir")
+    if not check or check.get("status") not in ("pass", "fail"):
+        raise Failure(f"{folder} has no IR result of {level}" + (f" (status {check.get('status')})" if check else ""))
+    changed = stale_inputs(report, layout_input)
+    if changed:
+        raise Failure(f"the IR run in {folder} judged other files than the current ones of {level}: "
+                      f"changed since are {', '.join(changed)}")
+    drops = {}
+    for item in check.get("items", []):
+        match = re.match(r"drop/(\S+)$", item["name"])
+        if not match:
+            continue
+        figures = IR_ITEM.match(item["text"])
+        if not figures:
+            raise Failure(f"{folder}: IR item {item['name']} not understood: {item['text'][:80]}")
+        rail = match.group(1)
+        drops[rail] = (float(figures.group(1)), float(figures.group(2)), float(figures.group(3)), figures.group(4),
+                       item["status"])
+    if not drops:
+        raise Failure(f"{folder}: the IR check of {level} names no rail")
+    return report, check, drops
+
+
+def ir_report(core_folder, cluster_folder, bumps_toml, report_path):
+    lines = ["Static IR drop of each rail, at each level from its own sign-off, and their sum", ""]
+    failures = []
+    levels = {}
+    for level, folder in (("ncc_core", core_folder), ("ncc_cluster", cluster_folder)):
+        _, check, drops = ir_drops(folder, level)
+        levels[level] = drops
+        lines.append(f"{level}: {relative(folder)}, " + "; ".join(check.get("notes", [])))
+
+    # The cluster's run must have fed the bumps that are committed now.
+    count, _, _, sources = bump_points(bumps_toml)
+    notes = " ".join(read_report(cluster_folder, "ncc_cluster")["checks"]["ir"].get("notes", []))
+    fed = re.findall(r"(\w+) at the (\d+) points of power\.sources", notes)
+    if not fed:
+        raise Failure(f"the IR run in {cluster_folder} does not say how many feed points it used")
+    for net, points in fed:
+        if int(points) != len(sources.get(net, [])):
+            raise Failure(f"the IR run in {cluster_folder} fed {net} at {points} points, and "
+                          f"{relative(bumps_toml)} has {len(sources.get(net, []))}, so it judged another bump array; "
+                          f"run the power and IR checks again (signoff run signoff/ncc_cluster.toml --only power,ir "
+                          f"--out FOLDER) and give FOLDER as IR_CLUSTER")
+    lines.append(f"bumps: {count} a rail, with the feed points of {relative(bumps_toml)}")
+    lines.append("")
+
+    lines.append(f"{'rail':5} {'level':12} {'drop %':>7} {'limit %':>8} {'mV':>6} {'sign-off':>8}  worst at")
+    for rail in sorted(set(levels["ncc_core"]) | set(levels["ncc_cluster"])):
+        for level, drops in levels.items():
+            if rail not in drops:
+                raise Failure(f"{level} has no IR drop of {rail}")
+            drop, limit, millivolts, where, status = drops[rail]
+            lines.append(f"{rail:5} {level:12} {drop:7.3f} {limit:8.2f} {millivolts:6.2f} {status:>8}  {where}")
+            if status != "pass":
+                failures.append(f"ir/{level}/{rail}: {drop:.3f}% against {limit:g}% (sign-off)")
+        total = sum(drops[rail][0] for drops in levels.values())
+        lines.append(f"{rail:5} {'both':12} {total:7.3f} {IR_TOTAL:8.2f}")
+        if total > IR_TOTAL:
+            failures.append(f"ir_sum/{rail}: {total:.3f}% over both levels against {IR_TOTAL:g}%")
+    lines.append("")
+    lines += ["FAIL  " + failure for failure in failures]
+    lines.append("IR drop: " + ("FAIL" if failures else "PASS"))
+    return finish(report_path, lines)
+
+
+# manifest
+
+class Commits:
+    """Commits of HEAD's history whose files have given sha256 sums."""
+
+    def __init__(self):
+        self.history = git("rev-list", "--reverse", "HEAD").split()
+        self.trees = {}
+        self.sums = {}
+
+    def tree(self, commit):
+        if commit not in self.trees:
+            listing = git("ls-tree", "-r", commit)
+            self.trees[commit] = {line.split("\t", 1)[1]: line.split()[2] for line in listing.splitlines()}
+        return self.trees[commit]
+
+    def digest(self, blob):
+        if blob not in self.sums:
+            content = subprocess.run(["git", "cat-file", "blob", blob], cwd=REPO, capture_output=True, check=True).stdout
+            self.sums[blob] = hashlib.sha256(content).hexdigest()
+        return self.sums[blob]
+
+    def matching(self, files):
+        files = {path: digest for path, digest in files.items() if not path.startswith("build/")}
+        if not files:
+            return "no committed sources"
+        found = []
+        for commit in self.history:
+            tree = self.tree(commit)
+            if all(path in tree and self.digest(tree[path]) == digest for path, digest in files.items()):
+                found.append(commit)
+        if not found:
+            head = self.tree(self.history[-1])
+            differ = sorted(path for path, digest in files.items()
+                            if path not in head or self.digest(head[path]) != digest)
+            return "no commit holds these sources (" + ", ".join(differ[:4]) + " differ from HEAD)"
+        text = short(found[0]) if len(found) == 1 else f"{short(found[0])} to {short(found[-1])}"
+        if found[-1] != self.history[-1]:
+            head = self.tree(self.history[-1])
+            differ = sorted(path for path, digest in files.items()
+                            if path not in head or self.digest(head[path]) != digest)
+            text += " (changed at HEAD: " + ", ".join(differ[:4]) + ")"
+        return text
+
+
+def git(*words):
+    return subprocess.run(["git", *words], cwd=REPO, capture_output=True, text=True, check=True).stdout
+
+
+def short(commit):
+    return commit[:7]
+
+
+def stamp_sums(path):
+    sums = {}
+    with open(need(path, "a stage's checksum file")) as source:
+        for line in source:
+            words = line.split()
+            if len(words) == 2 and re.fullmatch(r"[0-9a-f]{64}", words[0]):
+                sums[words[1]] = words[0]
+    return sums
+
+
+def when(path):
+    return datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+
+
+def head_state():
+    """The short HEAD commit, and the files that differ from it in the work tree."""
+    commit = short(git("rev-parse", "HEAD").strip())
+    changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=all").splitlines()
+               if not line[3:].startswith("build")]
+    return commit, changed
+
+
+def manifest(handoff, out_path, entries_path):
+    commits = Commits()
+    head, changed = head_state()
+    now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+    with open(need(entries_path, "the list of hand-off files")) as source:
+        entries = [line.rstrip("\n").split("|") for line in source if line.strip()]
+    rows = []
+    origins = {}
+    for entry in entries:
+        if len(entry) != 3:
+            raise Failure(f"{entries_path}: entry not understood: {'|'.join(entry)[:80]}")
+        name, what, origin = entry
+        path = need(os.path.join(handoff, name), "a hand-off file")
+        if origin not in origins:
+            origins[origin] = describe_origin(origin, commits, head + (" and local changes" if changed else ""), now)
+        run, commit, copied = origins[origin]
+        if copied and sha256(path) != sha256(copied):
+            raise Failure(f"{path} differs from {copied}, which it is a copy of")
+        rows.append((name, what, run, commit))
+
+    present = set()
+    for root, _, files in os.walk(handoff):
+        present |= {os.path.relpath(os.path.join(root, file), handoff) for file in files}
+    unlisted = sorted(present - {row[0] for row in rows} - {os.path.relpath(out_path, handoff)})
+    if unlisted:
+        raise Failure(f"{handoff} holds files that the manifest does not describe: {', '.join(unlisted[:6])}")
+
+    same = [level for level in ("ncc_core", "ncc_cluster")
+            if len({sha256(os.path.join(handoff, level, f"{level}_{corner}.spef")) for corner in CORNERS}) == 1]
+    text = [f"Written by ``make handoff`` on {now}, at commit {head}"
+            + (" with local changes to " + ", ".join(f"``{path}``" for path in changed) if changed else "") + ".",
+            "The parasitics are sign-off's own extraction of each level's final layout, and the netlists are "
+            "the ones that sign-off wrote from the same layout, without fill, tap and decap cells, so that their "
+            "names agree with the parasitics."]
+    if same:
+        text.append("The SS, TT and FF parasitics of " + " and ".join(same) + " are one file under three names, "
+                    "because the kit's extraction rules have a single RC corner.")
+    text.append("The last column names the commits whose files equal the sources that each run recorded.")
+    lines = ["Hand-off of ncc_cluster and ncc_core", "=" * 36, ""]
+    for paragraph in text:
+        lines += textwrap.wrap(paragraph, 100, break_on_hyphens=False) + [""]
+    lines += [".. list-table::", "   :header-rows: 1", "",
+              "   * - file", "     - what it is", "     - made by", "     - sources at commit"]
+    for name, what, run, commit in rows:
+        lines += [f"   * - ``{name}``", f"     - {what}", f"     - {run}", f"     - {commit}"]
+    write_text(out_path, lines)
+    print(f"manifest: {len(rows)} files in {relative(handoff)}")
+    return 0
+
+
+def describe_origin(origin, commits, head, now):
+    """(run, commit, file that the hand-off file copies or '') of an origin from the list of hand-off files."""
+    kind, *values = origin.split(":")
+    if kind == "layout":
+        source, stamp, target = values
+        run = f"``make {target}`` ({relative(source)}, {when(source)})"
+        return run, commits.matching(stamp_sums(stamp)), source
+    if kind == "signoff":
+        folder = values[0]
+        path = os.path.join(folder, "report.json")
+        with open(need(path, "a sign-off report")) as text:
+            report = json.load(text)
+        run = f"``signoff run signoff/{report.get('name')}.toml``"
+        if report.get("not_run"):
+            run += " ``--only " + ",".join(check for check in report.get("checks", {})
+                                            if check not in report["not_run"]) + "``"
+        run += f" ({relative(folder)}, {report.get('verdict')}, {when(path)})"
+        return run, commits.matching(report.get("inputs", {})), values[1] if len(values) > 1 else ""
+    if kind == "repo":
+        local = git("status", "--porcelain", "--", values[0]).strip()
+        return f"committed ``{values[0]}``", short(commits.history[-1]) + (" and local changes" if local else ""), \
+            values[0]
+    if kind == "made":
+        return f"``make handoff`` ({now}) from " + ", ".join(f"``{value}``" for value in values), head, ""
+    raise Failure(f"unknown origin {origin}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    signoff = commands.add_parser("signoff", help="a level's last sign-off run is whole and of the current layout")
+    signoff.add_argument("level")
+    signoff.add_argument("folder")
+    signoff.add_argument("--stamp", required=True)
+
+    lef = commands.add_parser("lef", help="signal pins on the west edge, supplies on M5")
+    lef.add_argument("lef")
+    lef.add_argument("--report")
+
+    budgets = commands.add_parser("budgets", help="the core's port budgets as SDC and as a table")
+    budgets.add_argument("--sdc", required=True)
+    budgets.add_argument("--signoff", required=True)
+    budgets.add_argument("--sdc-out", required=True)
+    budgets.add_argument("--table-out", required=True)
+
+    bumps = commands.add_parser("bumps", help="the cluster's bump feed points as CSV")
+    bumps.add_argument("toml")
+    bumps.add_argument("--csv", required=True)
+
+    timing = commands.add_parser("timing", help="slack of each level and flat, with the clock paths of each pair")
+    timing.add_argument("--flat", required=True)
+    timing.add_argument("--clock-paths", required=True)
+    timing.add_argument("--core-signoff", required=True)
+    timing.add_argument("--cluster-signoff", required=True)
+    timing.add_argument("--report", required=True)
+    timing.add_argument("--pairs", required=True)
+
+    clocks = commands.add_parser("clocks", help="tap spread, latency and skew, and every clock pin")
+    clocks.add_argument("--flat", required=True)
+    clocks.add_argument("--report", required=True)
+    clocks.add_argument("--sinks", required=True)
+
+    taps = commands.add_parser("taps", help="the H-tree's taps and buffers, with their arrivals")
+    taps.add_argument("--flat", required=True)
+    taps.add_argument("--def", dest="def_file", required=True)
+    taps.add_argument("--lef", required=True)
+    taps.add_argument("--log", required=True)
+    taps.add_argument("--stamp", required=True)
+    taps.add_argument("--script", required=True)
+    taps.add_argument("--report", required=True)
+
+    ir = commands.add_parser("ir", help="IR drop of each rail at each level, and their sum")
+    ir.add_argument("--core", required=True)
+    ir.add_argument("--cluster", required=True)
+    ir.add_argument("--bumps", required=True)
+    ir.add_argument("--report", required=True)
+
+    listing = commands.add_parser("manifest", help="every hand-off file with its run and commit")
+    listing.add_argument("handoff")
+    listing.add_argument("--entries", required=True)
+    listing.add_argument("--out", required=True)
+
+    arguments = parser.parse_args()
+    try:
+        if arguments.command == "signoff":
+            check_signoff(arguments.level, arguments.folder, arguments.stamp)
+            return 0
+        if arguments.command == "lef":
+            return check_lef(arguments.lef, arguments.report)
+        if arguments.command == "budgets":
+            return port_budgets(arguments.sdc, arguments.signoff, arguments.sdc_out, arguments.table_out)
+        if arguments.command == "bumps":
+            return bumps_csv(arguments.toml, arguments.csv)
+        if arguments.command == "timing":
+            return timing_report(arguments.flat, arguments.clock_paths, arguments.core_signoff,
+                                 arguments.cluster_signoff, arguments.report, arguments.pairs)
+        if arguments.command == "clocks":
+            return clocks_report(arguments.flat, arguments.report, arguments.sinks)
+        if arguments.command == "taps":
+            return taps_report(arguments.flat, arguments.def_file, arguments.lef, arguments.log, arguments.stamp,
+                               arguments.script, arguments.report)
+        if arguments.command == "ir":
+            return ir_report(arguments.core, arguments.cluster, arguments.bumps, arguments.report)
+        if arguments.command == "manifest":
+            return manifest(arguments.handoff, arguments.out, arguments.entries)
+    except (Failure, flat_check.Failure, OSError, KeyError, ValueError, tomllib.TOMLDecodeError,
+            subprocess.CalledProcessError) as error:
+        print(f"FAIL  handoff {arguments.command}: {error}")
+        return 2
+    return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
