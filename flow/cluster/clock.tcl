@@ -57,6 +57,11 @@ proc mean {values} {
 # late clock tree paths that its view gives on clk, at the tap's slew. A
 # view timed with ideal clocks gives scalars of 0.
 proc core_insertion {corner slew} {
+    mean [core_clock_paths $corner $slew]
+}
+
+# The early and late clock tree paths of the core's view on clk, at a slew.
+proc core_clock_paths {corner slew} {
     global core_views
     set lib_file $core_views/ncc_core_[dict get {SS slow TT typical FF fast} $corner].lib
     set file [open $lib_file]
@@ -78,7 +83,7 @@ proc core_insertion {corner slew} {
         if {![regexp $pattern $text -> index]} { error "$lib_file has no template $template" }
         lappend values [interpolate [split $index ,] $table $slew]
     }
-    mean $values
+    return $values
 }
 
 proc interpolate {index table x} {
@@ -153,4 +158,38 @@ proc leaf_registers {net_name} {
         }
     }
     return $pins
+}
+
+# One line a clock gate of the spine into a file: its registers, their box,
+# the gate's distance from their middle and the worst clock slew at them over
+# the loaded corners. The log gets the worst of each.
+proc report_clock_gates {file} {
+    set out [open $file w]
+    puts $out [format "%-24s %-22s %9s %-34s %9s %8s" gate cell registers "register box (um)" "away (um)" "slew ps"]
+    set count 0
+    set farthest 0.0
+    set worst 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set loads {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {![llength $loads]} continue
+        set xs [lmap iterm $loads { lindex [pin_centre $iterm] 0 }]
+        set ys [lmap iterm $loads { lindex [pin_centre $iterm] 1 }]
+        lassign [pin_centre [$inst findITerm GCLK]] x y
+        set distance [microns [expr {abs($x - [mean $xs]) + abs($y - [mean $ys])}]]
+        set slew [tcl::mathfunc::max {*}[lmap iterm $loads {
+            get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max
+        }]]
+        set box [format "%.1f %.1f %.1f %.1f" {*}[lmap value [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] { microns $value }]]
+        puts $out [format "%-24s %-22s %9d %-34s %9.1f %8.1f" [$inst getName] [[$inst getMaster] getName] [llength $loads] $box $distance $slew]
+        incr count
+        set farthest [expr {max($farthest, $distance)}]
+        set worst [expr {max($worst, $slew)}]
+    }
+    close $out
+    puts [format "Clock gates: %d, the farthest %.1f um from its registers, worst slew at a register %.1f ps" $count $farthest $worst]
 }

@@ -124,11 +124,15 @@ set scan_en_fanout 24
 set scan_en_trunk_step 100.0
 
 # Clock H-tree
-# One buffer cell at every node of the tree, so that each branch has the same
-# delay. The trunk buffer stands this far north of the clk pin, clear of the
-# south mesh output fence. A repeater halfway up the trunk made the routed
-# taps 9 ps later, so the trunk has none.
+# One cell at every node of the tree, so that each branch has the same
+# delay. The root is a buffer and the nodes below it are inverters, which
+# made the routed taps 17 ps earlier at SS than BUFx16f at every node. The
+# trunk cell is an inverter only where the taps would otherwise see the
+# falling edge. The trunk cell stands this far north of the clk pin, clear
+# of the south mesh output fence. A repeater halfway up the trunk made the
+# routed taps 9 ps later, so the trunk has none.
 set htree_buffer BUFx16f_ASAP7_75t_R
+set htree_inverter INVx11_ASAP7_75t_R
 set htree_leaf_buffer BUFx12f_ASAP7_75t_R
 set htree_trunk_clearance 10.0
 
@@ -136,16 +140,30 @@ set htree_trunk_clearance 10.0
 # is no legal width on M2 to M7, whose width tables step from 0.032 to
 # 0.16 um on M6 and M7, and the 0.16 um trunk spread the taps by 9 ps against
 # 2 ps at the least width, since its capacitance grows faster than its
-# resistance falls over these lengths.
+# resistance falls over these lengths. A 0.16 um trunk alone had a third of
+# the resistance in the flow's extraction, but sign-off's extraction took
+# its wires at the least width.
 set htree_rule htree_spaced
 set htree_rule_spacing *2
+
+# Clock gates
+# Placement can leave a gate by its enable logic and far from the registers
+# that it clocks. A gate further than this (um) from the middle of its
+# registers is moved there before the tree is built.
+set gate_reach 10.0
 
 # Clock tree below the taps
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_max_skew 20
-set cts_delay_buffer BUFx4_ASAP7_75t_R
 set gate_fanout_limit 12
+
+# Delay chains ahead of the spine's leaves mix a slow and a fast buffer, at
+# most cts_delay_limit in all, so that a leaf can land within half their
+# difference (about 5 ps) of its target rather than within half a buffer
+# (16 ps).
+set cts_delay_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set cts_delay_limit 16
 
 # Repair after the tree
 set port_buffer BUFx4_ASAP7_75t_R

@@ -19,8 +19,9 @@ set block [ord::get_db_block]
 # Tree nets
 # The builder works only on the spine's leaf nets and on ring_clk; the
 # H-tree above the leaves stays as built. Every clock gate drives five or six
-# registers, so its output needs no tree, and the builder balances the time
-# behind each gate against the ungated registers of its leaf.
+# registers and stands by them since the H-tree stage, so its output needs no
+# tree, and the builder balances the time behind each gate against the
+# ungated registers of its leaf.
 set clock_nets [concat [leaf_nets] [[[$block findBTerm ring_clk] getNet] getName]]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -29,9 +30,8 @@ foreach inst [$block getInsts] {
 }
 
 # Gate strength
-# A gate's registers can lie across a fence, and from ICGx1 the clock edge at
-# them reached 98 ps at TT against sign-off's limit of 60, so every gate of
-# the spine drives its unbuffered net from the stronger ICGx3.
+# A gate's net has no tree, so every gate of the spine drives it from ICGx3
+# rather than ICGx1, for a sharper edge at its registers.
 set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} { $inst swapMaster $strong_gate }
@@ -47,8 +47,9 @@ estimate_parasitics -placement
 # A core's registers see the tap arrival plus the core's own insertion
 # delay, which its view gives as the clock tree path of clk. Each leaf gets
 # a chain of delay buffers ahead of its driver so that the spine's registers
-# on it see the same latency at the setup corner.
-proc delay_chain {leaf count master} {
+# on it see the same mean latency at the setup corner, unless that would put
+# the leaf's latest register past the cores' latest.
+proc delay_chain {leaf masters} {
     set block [ord::get_db_block]
     set chain [string range [$leaf getName] 12 end]
     set prefix htree_delay_$chain
@@ -74,7 +75,9 @@ proc delay_chain {leaf count master} {
     set previous [[$leaf findITerm A] getNet]
     [$leaf findITerm A] disconnect
     lassign [$leaf getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
+    set cells {}
+    set index 0
+    foreach master $masters {
         set cell [odb::dbInst_create $block $master ${prefix}_$index]
         set net [odb::dbNet_create $block clk_delay_${chain}_$index]
         $net setSigType CLOCK
@@ -82,35 +85,106 @@ proc delay_chain {leaf count master} {
         [$cell findITerm Y] connect $net
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
+        lappend cells $cell
         set previous $net
+        incr index
     }
     [$leaf findITerm A] connect $previous
     $node setDoNotTouch 1
+    return $cells
 }
 
-set insertion [core_insertion $setup_corner [tap_slew]]
-lassign [report_htree $setup_corner] tap_mean
-set target [expr {$tap_mean + $insertion}]
-puts [format "Balance: taps %.1f ps and %.1f ps inside the core, spine target %.1f ps" $tap_mean $insertion $target]
+# Fast buffers lead and slow ones follow.
+proc build_mix {net count fast_count} {
+    global slow fast
+    set leaf [[[[ord::get_db_block] findNet $net] getFirstOutput] getInst]
+    delay_chain $leaf [concat [lrepeat $fast_count $fast] [lrepeat [expr {$count - $fast_count}] $slow]]
+}
 
-set delay_master [[ord::get_db] findMaster $cts_delay_buffer]
-set chains [dict create]
-set before [dict create]
-foreach pass {1 2} {
-    foreach net [leaf_nets] {
-        set leaf [[[$block findNet $net] getFirstOutput] getInst]
-        set latency [mean [lmap pin [leaf_registers $net] { clock_arrival $pin $setup_corner }]]
-        # The first pass guesses the delay of one buffer of the chain; the
-        # second measures it from what the first pass gained.
-        set count [expr {$pass == 1 ? 0 : [dict get $chains $net]}]
-        set step 20.0
-        if {$count > 0} { set step [expr {max(5.0, ($latency - [dict get $before $net]) / $count)}] }
-        set count [expr {max(0, $count + round(($target - $latency) / $step))}]
-        dict set before $net $latency
-        dict set chains $net $count
-        delay_chain $leaf $count $delay_master
-        puts [format "Balance pass %d: %s at %.1f ps, %d delay buffers of %.1f ps" $pass $net $latency $count $step]
+# The mix of fast and slow buffers, at most limit in all, that comes nearest
+# the leaf's goal, by the delays last measured: {count fast_count}.
+proc chain_mix {leaf limit} {
+    set choice ""
+    for {set count 0} {$count <= $limit} {incr count} {
+        for {set fast_count 0} {$fast_count <= $count} {incr fast_count} {
+            set delay [expr {[dict get $leaf bare] + $fast_count * [dict get $leaf fast] \
+                + ($count - $fast_count) * [dict get $leaf slow]}]
+            set miss [expr {abs($delay - [dict get $leaf goal])}]
+            if {$choice eq "" || $miss < [lindex $choice 0] - 0.05} { set choice [list $miss $count $fast_count] }
+        }
     }
+    lrange $choice 1 end
+}
+
+proc cell_delay {cell corner} {
+    expr {[clock_arrival [$cell getName]/Y $corner] - [clock_arrival [$cell getName]/A $corner]}
+}
+
+set slew [tap_slew]
+lassign [core_clock_paths $setup_corner $slew] core_early core_late
+lassign [report_htree $setup_corner] tap_mean
+set target [expr {$tap_mean + ($core_early + $core_late) / 2}]
+set latest [expr {$tap_mean + $core_late}]
+puts [format "Balance: taps %.1f ps, %.1f to %.1f ps inside the core, spine target %.1f ps, latest %.1f ps" \
+    $tap_mean $core_early $core_late $target $latest]
+
+# A chain buffer is faster behind another than behind the node, so every
+# round measures the buffers where they stand and picks the next mix from
+# that. The first round has one fast and one slow buffer on every leaf, and
+# the best round of each leaf stays.
+lassign [lmap name $cts_delay_buffers { [ord::get_db] findMaster $name }] slow fast
+set leaves [dict create]
+foreach net [leaf_nets] {
+    dict set leaves $net [dict create cells [build_mix $net 2 1] mix {2 1} fast 0 slow 0]
+}
+for {set round 1} {1} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set settled 1
+    dict for {net leaf} $leaves {
+        set arrivals [lmap pin [leaf_registers $net] { clock_arrival $pin $setup_corner }]
+        set latency [mean $arrivals]
+        if {$round == 1} {
+            set spread [expr {[tcl::mathfunc::max {*}$arrivals] - $latency}]
+            dict set leaf goal [expr {min($target, $latest - $spread)}]
+        }
+        set bare $latency
+        set delays [dict create fast {} slow {}]
+        foreach cell [dict get $leaf cells] {
+            set delay [cell_delay $cell $setup_corner]
+            set bare [expr {$bare - $delay}]
+            dict lappend delays [expr {[$cell getMaster] eq $fast ? "fast" : "slow"}] $delay
+        }
+        dict for {kind values} $delays {
+            if {[llength $values]} { dict set leaf $kind [mean $values] }
+        }
+        dict set leaf bare $bare
+        set miss [expr {abs($latency - [dict get $leaf goal])}]
+        if {![dict exists $leaf best] || $miss < [lindex [dict get $leaf best] 0]} {
+            dict set leaf best [list $miss {*}[dict get $leaf mix]]
+        }
+        if {$miss > abs([dict get $leaf slow] - [dict get $leaf fast]) / 2} { set settled 0 }
+        lassign [dict get $leaf mix] count fast_count
+        puts [format "Balance round %d: %s at %.1f ps, goal %.1f ps, %d fast (%.1f ps) and %d slow (%.1f ps) buffers" \
+            $round $net $latency [dict get $leaf goal] $fast_count [dict get $leaf fast] \
+            [expr {$count - $fast_count}] [dict get $leaf slow]]
+        dict set leaves $net $leaf
+    }
+    if {$settled || $round == 4} break
+    dict for {net leaf} $leaves {
+        set mix [chain_mix $leaf $cts_delay_limit]
+        dict set leaves $net cells [build_mix $net {*}$mix]
+        dict set leaves $net mix $mix
+    }
+}
+set rebuilt 0
+dict for {net leaf} $leaves {
+    set best [lrange [dict get $leaf best] 1 2]
+    if {[dict get $leaf mix] eq $best} continue
+    build_mix $net {*}$best
+    incr rebuilt
+}
+if {$rebuilt} {
     detailed_placement
     estimate_parasitics -placement
 }
@@ -172,5 +246,6 @@ estimate_parasitics -placement
 report_corners $corners
 report_htree $setup_corner
 report_clock_skew -digits 1
+report_clock_gates $results/clock_gates.rpt
 report_design_area
 run_flow_checks $unmatched

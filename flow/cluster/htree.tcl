@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] config.tcl]
 source $repo/flow/common/views.tcl
 source $repo/flow/common/checks.tcl
 source $repo/flow/common/chains.tcl
+source $repo/flow/common/scan.tcl
 source $repo/flow/cluster/cores.tcl
 source $repo/flow/cluster/clock.tcl
 set_thread_count $threads
@@ -69,11 +70,14 @@ proc node_name {level index top} {
     return htree_node_${level}_$index
 }
 
-# Buffers
-# One buffer a node, on the centre line, plus the trunk buffer near the pin.
-set master [$db findMaster $htree_buffer]
+# Cells
+# One cell a node, on the centre line, plus the trunk cell near the pin. The
+# root ends the long trunk and takes a buffer, whose input loads it less than
+# an inverter's; the nodes below it are inverters. The trunk inverts where
+# they are odd in number, so that the taps see the rising edge.
 set tree_cells {}
 for {set level $top} {$level >= 0} {incr level -1} {
+    set master [$db findMaster [expr {$level == $top ? $htree_buffer : $htree_inverter}]]
     set index 0
     foreach y [lindex $levels $level] {
         set name [node_name $level $index $top]
@@ -83,16 +87,64 @@ for {set level $top} {$level >= 0} {incr level -1} {
         incr index
     }
 }
+set trunk_inverts [expr {$top % 2}]
+set trunk_master [$db findMaster [expr {$trunk_inverts ? $htree_inverter : $htree_buffer}]]
 lassign [port_location clk] pin_x pin_y
-set trunk [odb::dbInst_create $block $master htree_trunk]
+set trunk [odb::dbInst_create $block $trunk_master htree_trunk]
 place_on_row $trunk $pin_x [expr {$pin_y + [dbu $htree_trunk_clearance]}]
 lappend tree_cells $trunk
+
+# Clock gates by their registers
+# A gate further than gate_reach from the middle of its registers moves
+# there, so that its output reaches them on a short wire. The router's output
+# arbiters had their gates 120 to 140 um away at the mesh ports, and their
+# registers' clock edge broke sign-off's slew limit. A moved gate joins the
+# fence of its registers where they share one, and takes its test enable
+# from the net that serves them, since the scan_en tree was built by location.
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {![llength $loads]} continue
+    set x [expr {round([mean [lmap iterm $loads { lindex [pin_centre $iterm] 0 }]])}]
+    set y [expr {round([mean [lmap iterm $loads { lindex [pin_centre $iterm] 1 }]])}]
+    lassign [pin_centre [$inst findITerm GCLK]] gate_x gate_y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance <= [dbu $gate_reach]} continue
+
+    set gate_master [$inst getMaster]
+    $inst setLocation [expr {$x - [$gate_master getWidth] / 2}] [expr {$y - [$gate_master getHeight] / 2}]
+    set groups [lsort -unique [lmap iterm $loads { [$iterm getInst] getGroup }]]
+    set group [expr {[llength $groups] == 1 ? [lindex $groups 0] : "NULL"}]
+    if {[$inst getGroup] ne $group} {
+        if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
+        if {$group ne "NULL"} { $group addInst $inst }
+    }
+    set enable [$inst findITerm SE]
+    set source [source_of [$enable getNet]]
+    foreach iterm $loads {
+        set other [[$iterm getInst] findITerm SE]
+        if {$other eq "NULL" || [$other getNet] eq "NULL"} continue
+        if {[lindex $source 0] ne "port" || [source_of [$other getNet]] ne $source} continue
+        $enable disconnect
+        $enable connect [$other getNet]
+        break
+    }
+    puts [format "Clock gate %s: %d registers, moved %.1f um to them" [$inst getName] [llength $loads] [microns $distance]]
+    incr gates_moved
+}
+puts "Clock gates: $gates_moved moved to their registers"
 
 # Sinks
 # The spine's registers and clock gates hang on the root and the row nodes,
 # each on the node nearest to it in height. Each node drives them through a
 # leaf buffer of its own, and the tree builder works below that buffer only.
-set hung_nodes [list [list htree_root [lindex $levels $top 0]]]
+# The root takes none where its output is inverted.
+set hung_nodes {}
+if {!$trunk_inverts} { lappend hung_nodes [list htree_root [lindex $levels $top 0]] }
 set index 0
 foreach y $row_ys {
     lappend hung_nodes [list [node_name 0 $index $top] $y]
@@ -131,7 +183,7 @@ dict for {name leaf} $leaf_nets {
 
 # Nets
 # Every node drives the two below it; the row nodes drive the taps. The clk
-# port keeps only the trunk buffer. A net takes its driver's name with clk_
+# port keeps only the trunk cell. A net takes its driver's name with clk_
 # in place of htree_, since a netlist cannot give a cell and a wire one name.
 proc tree_net {driver loads} {
     set net [odb::dbNet_create [ord::get_db_block] clk_[string range [$driver getName] 6 end]]
@@ -165,7 +217,7 @@ for {set level $top} {$level >= 0} {incr level -1} {
         lappend tree_nets [tree_net $node $loads]
     }
 }
-puts "H-tree: [llength $tree_cells] buffers, [llength $tree_nets] nets, $moved spine sinks on [dict size $leaf_nets] leaf nets"
+puts "H-tree: [llength $tree_cells] cells, [llength $tree_nets] nets, $moved spine sinks on [dict size $leaf_nets] leaf nets"
 
 # Rules
 # The tree's own nets get a rule of their own, and the repairs leave its
