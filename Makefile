@@ -190,7 +190,7 @@ finish-cluster: $(CLUSTER)/final.odb
 gds-cluster: $(CLUSTER)/final.gds
 
 signoff-cluster: $(CLUSTER)/final.gds signoff/ncc_cluster_bumps.toml
-	signoff run signoff/ncc_cluster.toml
+	signoff run signoff/ncc_cluster.toml $(SIGNOFF_OPTIONS)
 
 # The bump list is generated from the power grid and committed, since
 # sign-off's configuration includes it.
@@ -218,7 +218,7 @@ picture-core: runs/ncc_core_routed.png
 picture-cluster: runs/ncc_cluster_routed.png
 
 signoff-core: $(CORE)/final.gds views-core
-	signoff run signoff/ncc_core.toml
+	signoff run signoff/ncc_core.toml $(SIGNOFF_OPTIONS)
 
 check-hold: $(CORE)/final.odb
 	python3 checks/hold_share.py $(CORE)/final.def
@@ -266,7 +266,8 @@ signoff-early: early-core early-cluster
 
 # Every level from committed files, then the own checks. Each step is a
 # make of its own, so that later steps see the files that earlier ones made;
-# all of them run, and any failure fails the whole.
+# all of them run, and any failure fails the whole. A release passes
+# SIGNOFF_OPTIONS=--release, under which nothing may be open.
 SIGNOFF_STEPS := signoff-core signoff-cluster own-checks
 
 signoff:

@@ -2,72 +2,230 @@ Integration notes
 =================
 
 These notes are for the chip team that tiles sixteen clusters into the 4 x 4
-mesh. The cluster's ports, packet formats, registers and protocol are in the
-Interface specification; the budgets behind the numbers below are derived in
-the design plan.
+mesh. The cluster's ports, packets, registers and protocol are in the
+Interface specification, and the budgets behind the figures here are derived
+in the design plan. Every figure names the run that made it; the release run
+is recorded in ``runs/release.rst``.
 
 Hand-off views
 --------------
 
-``make gds-cluster`` builds the cluster from a clean checkout, and ``make
-gds-core views-core`` the core partition alone. Every view is written under
-``build/`` and none is committed.
+``make signoff`` rebuilds both levels from a clean checkout and signs them
+off, and ``make handoff`` then writes every view below into
+``build/handoff`` with a manifest (``MANIFEST.rst``) that names the run and
+commit of each file. No view is committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-   * - core GDS, abstract and timing views
-     - ``build/ncc_core/final.gds``, ``build/ncc_core/views/ncc_core.lef``,
-       ``build/ncc_core/views/ncc_core_{slow,typical,fast}.lib``
-   * - core netlist and parasitics
-     - ``build/ncc_core/final.v``, ``build/ncc_core/final.spef``
-   * - cluster GDS, netlist and parasitics
-     - ``build/ncc_cluster/final.gds``, ``build/ncc_cluster/final.v``,
-       ``build/ncc_cluster/final.spef``
-   * - constraints
-     - ``sdc/ncc_cluster.sdc`` (functional), ``sdc/ncc_cluster_shift.sdc``
-       (scan shift), and the same pair for the core
-   * - H-tree script
-     - ``flow/cluster/htree.tcl``, rebuilt on every run
-   * - flat timing and IR reports
-     - ``make own-checks`` and the sign-off command's reports under
-       ``build/signoff``
+   * - level
+     - views
+   * - ``ncc_core``
+     - GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF at each
+       corner, SDC of each mode, port budgets as SDC and as a table
+   * - ``ncc_cluster``
+     - GDS with the eight cores merged, netlist, SPEF at each corner, SDC of
+       each mode, bump feed points (CSV)
+   * - clock
+     - the H-tree script (``flow/cluster/htree.tcl``) and the taps that it
+       built, with their arrivals at SS and FF
+   * - reports
+     - flat timing of both levels at SS and FF in both modes with the common
+       clock path of each boundary pair, clock latency of every flop and SRAM
+       clock pin, IR drop of each rail at each level and their sum, and the
+       known risks
 
-The core's Liberty views are written one corner a session from the routed
-core with its clock tree, from constraints without driving cells or derates,
-so the level above applies its own 5% OCV to each whole arc. Input setup and
-hold in the views count from the core's ``clk`` pin and include the core's
-insertion delay.
+The netlists and SPEF come from the sign-off command's own extraction. The
+kit has one set of RC rules, so the three SPEF files of a level are the same
+extraction. The core's Liberty views are written one corner a session from
+the routed core, from constraints without driving cells or derates, so the
+level above applies its own 5% OCV to each whole arc. Their input and output
+times count from the core's ``clk`` pin and include its insertion delay.
 
-Clocks and resets
------------------
+Core abstract and placements
+----------------------------
 
-``clk`` (1176 ps) and ``ring_clk`` (5 ns) enter on the south edge, ``clk``
-on the spine's centre line. The cluster's H-tree brings ``clk`` to the eight
-core taps within about 250 ps; the registers of the cluster see 490 to
-550 ps of insertion at SS. The chip's tree should deliver ``clk`` to every
-cluster pin with the same arrival, since the mesh budgets below count from
-the mean clock arrival at the port registers of both clusters of a link.
+The core is 139.482 x 111.24 um. All 249 signal pins are on M4 on the west
+edge, with ``clk`` at its midpoint, and the supply pins are the 27 pairs of
+M5 straps. Layers M1 to M5 are closed over the whole core, so the cluster
+crosses it on M6 and above only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - orientation
+     - origin x (um)
+     - origins y (um)
+   * - ``u_core_r0`` to ``u_core_r3``
+     - R0 (the abstract as drawn)
+     - 170.640
+     - 2.160, 120.960, 239.760, 358.560
+   * - ``u_core_l0`` to ``u_core_l3``
+     - MY
+     - 1.296
+     - 2.160, 120.960, 239.760, 358.560
+
+Row k holds the mirror partners ``u_core_lk`` and ``u_core_rk``, whose west
+(pin) edges face each other across the 29.862 um spine. The channels between
+rows are 7.56 um.
+
+Clock
+-----
+
+``clk`` enters on the south edge on the spine's centre line. A trunk on M7
+leads to the H-tree's root at the cluster's centre, and the tree splits on
+M6 and M7 to one tap a core at the middle of the core's west edge. The root
+is a buffer and the nodes below it inverters, with an even count on every
+branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - cluster pin to a core's ``clk`` pin
+     - see ``runs/release.rst``
+     - see ``runs/release.rst``
+   * - core ``clk`` pin to its registers (the core's own tree)
+     - see ``runs/release.rst``
+     - see ``runs/release.rst``
+
+The chip's tree should deliver ``clk`` to every cluster pin with the same
+arrival, since the mesh budgets count from the mean clock arrival at the
+port registers of both clusters of a link. ``ring_clk`` (5 ns) enters on the
+south edge and is buffered by the cluster's own tree.
+
+Port budgets of the core
+------------------------
+
+The budgets count from the mean clock arrival at the core's registers. The
+flat check (``make own-checks``) holds them in all eight placed contexts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input max (ps)
+     - output max (ps)
+     - min (ps)
+   * - ``ev_in_valid``, ``ev_in_data``
+     - clk
+     - 300
+     -
+     - -20
+   * - ``ev_out_ready``
+     - clk
+     - 600
+     -
+     - 0
+   * - ``ev_out_valid``, ``ev_out_data``
+     - clk
+     -
+     - 400
+     - -20
+   * - ``ev_in_ready``
+     - clk
+     -
+     - 800
+     - -20
+   * - ``mir_rx_valid``, ``mir_rx_data``, ``mir_tx_credit``
+     - clk
+     - 618
+     -
+     - 0
+   * - ``mir_tx_valid``, ``mir_tx_data``, ``mir_rx_credit``
+     - clk
+     -
+     - 618
+     - 0
+   * - ``ring_in_*``, ``ring_out_*``
+     - ring_clk
+     - 3000
+     - 3000
+     - 0
+
+The event ports to and from the spine take 20 ps each way: the core holds
+its event outputs for 20 ps past its mean clock edge and takes event inputs
+that change up to 20 ps before it, because the spine's registers sit on
+leaves that are balanced to the cores' mean at SS and can see the clock a
+few picoseconds from that mean at either corner.
+
+Mesh and ring ports of the cluster
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - place
+     - clock
+     - budget outside the cluster
+   * - ``mesh_n_*``
+     - north end of the spine
+     - clk
+     - 530 ps input and output delay, 0 ps minimum
+   * - ``mesh_s_*``
+     - south end of the spine
+     - clk
+     - 530 ps, 0 ps minimum
+   * - ``mesh_e_*``, ``mesh_w_*``
+     - east and west edges at mid-height
+     - clk
+     - 530 ps, 0 ps minimum
+   * - ``ring_in_*``, ``ring_out_*``
+     - south edge
+     - ring_clk
+     - 2.5 ns, 0 ps minimum
+
+Every mesh port is registered beside its pin, and ready comes from a flop.
+The router knows nothing of the mesh's size beyond its ``COORD`` register:
+a copy routed beyond the mesh leaves through the edge port, so the chip
+connects the host or a sink (ready tied high) to every edge port of the edge
+clusters.
+
+Resets
+------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and may be pulses
-of any width. Each level synchronizes them itself. The cluster leaves reset
-two to five ``clk`` edges after ``rst_n`` rises.
+of any width. The spine and each core synchronize each reset themselves and
+leave reset two to five clock edges after the pin rises, up to one cycle
+apart. While a side is in reset, its valid/ready ports drive ready and valid
+low and accept nothing.
 
-Mesh and ring ports
--------------------
+.. list-table::
+   :header-rows: 1
 
-Each mesh link is registered on both sides, with 530 ps of the 1176 ps cycle
-given to the neighbouring cluster's router on every input and output, and
-ready from a flop. The ring ports are budgeted 2.5 ns each way on
-``ring_clk``. The router knows nothing of the mesh's size beyond the
-``COORD`` register: a copy routed beyond the mesh leaves through the edge
-port, so the chip connects the host or a sink (ready tied high) to every
-edge port of the edge clusters.
+   * - reset
+     - what it clears
+     - what it keeps
+   * - ``rst_n`` alone
+     - router, distributor, merge, core pipelines and queues, mirror-link
+       counts, the step, every register
+     - SRAM contents (tables, weights, neuron states); a ring write that a
+       node took before the reset is performed once after it
+   * - ``ring_rst_n`` alone
+     - every ring node and the frame in it that has not started to cross
+       into the clk domain
+     - registers, tables and the clk-domain pipelines; the host restarts at
+       a frame boundary
 
-Bring-up
---------
+The Interface specification gives the exact rules at the edges of each
+reset (Clocks and resets).
+
+Step protocol
+-------------
+
+The host must tick only a quiescent cluster: every spike of step p has
+reached its core, and every node's ``STATUS`` and counters read the same
+twice. A tick sent before that can drop a spike of p, which the core counts
+in ``ERR_LATE`` (bench run ``ncc_cluster:m1_core_tick``), and a tick sent
+while a fan-out walk runs can stop the cluster until the next ``rst_n``
+(``ncc_cluster:m2_early_tick``).
+
+Bring-up:
 
 1. Release ``ring_rst_n`` and ``rst_n``.
 2. Write ``COORD`` of every cluster over the ring (hop 0 of each cluster's
@@ -75,30 +233,52 @@ Bring-up
 3. Write the core registers (``KSQ``, ``IN_SHIFT`` and the four neuron
    groups) over the ring.
 4. Load the tables with table-write packets through the mesh.
-5. Inject the spikes of step 0, wait until every cluster is quiescent (two
-   equal reads of every node's ``STATUS`` and counters), then send the tick.
-
-A tick sent before a cluster is quiescent drops spikes of that step, and
-while a fan-out walk runs it can stop the cluster until the next ``clk``
-reset (Interface specification, Host contract).
+5. Inject the spikes of step 0, wait until every cluster is quiescent, then
+   send the tick.
 
 Scan
 ----
 
-Scan runs at 100 MHz with ``scan_en`` high. ``scan_in[5:0]`` and
-``scan_out[5:0]`` are the spine's chains, chain 5 on ``ring_clk``; then each
-core has eight chains in core-mask order (l0, l1, l2, l3, r0, r1, r2, r3),
-the last of each on ``ring_clk``. Every chain holds at most 800 flops. The
-chains of the ASAP7 scan flops invert at each stage, so the tester expects
-the pattern inverted an odd or even number of times by the chain's length.
+Scan shifts at 100 MHz with ``scan_en`` high. The cluster has 70 chains, at
+most 800 flops each. Chains on ``ring_clk`` are shifted by ``ring_clk``, the
+others by ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - owner
+     - clock
+     - flops
+   * - 0 to 4
+     - spine
+     - clk
+     - 749, 749, 749, 749, 746
+   * - 5
+     - spine
+     - ring_clk
+     - 101
+   * - 6 + 8k to 12 + 8k
+     - core k in the order l0, l1, l2, l3, r0, r1, r2, r3
+     - clk
+     - 564 (six chains) and 562
+   * - 13 + 8k
+     - core k
+     - ring_clk
+     - 101
+
+The ASAP7 scan flops have only an inverted output, so each chain inverts
+the pattern once a flop; the tester expects it inverted as often as the
+chain is long.
 
 Power
 -----
 
-The cluster's supply enters through M8 and M9 from a regular array of 117
-bumps a rail at 35.83 x 36.30 um, which repeats across abutted clusters. The
-pitch was chosen for the workload's estimated 2.9 W/mm2; the cluster's own
-drop still reads 2.13% on VDD against its 1.5% share (README, open items). The
-IR limit is 2.5% per rail in all: 1.0% inside the core and 1.5% from the
-bumps to the core pins. The core's supply pins are its M5 straps, which the
-cluster's M6 straps reach.
+The cluster's supply enters on M9 from bumps on a 36 um lattice a rail
+(9 x 13 bumps a rail, 34.6 x 36.3 um on this cluster, VDD and VSS offset by
+half a pitch, 16 um pads), which repeats across abutted clusters. The bump
+pitch is the package's. ``build/handoff/ncc_cluster/ncc_cluster_bumps.csv``
+lists every feed point. The IR limit is 2.5% a rail: 1.0% inside the core
+and 1.5% from the bumps to the core pins. The core's supply pins are its
+M5 straps, which the cluster's M6 straps reach, with a wide M6 pair along
+each core's centre line.

@@ -32,17 +32,27 @@ Levels
    * - ncc_core
      - ``ncc_core``
      - one core, hardened once, placed eight times
-     - 26,000 cells, 12 SRAMs
+     - 23,100 cells with taps, 12 SRAMs
    * - ncc_cluster
      - ``ncc_cluster``
      - ``u_core_l0`` to ``u_core_l3`` (left column, mirrored),
        ``u_core_r0`` to ``u_core_r3`` (right column), ``u_spine`` (flat)
-     - 15,000 cells of its own; 223,000 cells and 96 SRAMs as placed
+     - 20,500 cells of its own with taps; 205,000 cells and 96 SRAMs as
+       placed
 
 Row 0 is the southern row, and cores l_k and r_k of row k are mirror
 partners. The parameter ``NUM_ENGINES`` (3 to 6) sets the engines of a core;
 each engine brings one weight bank and one state memory, so a core has
 ``2 * NUM_ENGINES + 4`` SRAMs. Throughput follows the engine count.
+
+The first estimate was 26,000 cells a core, 15,000 in the spine and
+223,000 as placed. ``NUM_ENGINES`` is 4, the planned value and the only one
+that keeps 12 SRAMs a core, 96 in the cluster, and four accumulates a cycle.
+With it the routed core holds 20,002 cells and 3,105 taps and the spine
+15,783 cells and 4,697 taps, fillers and decaps left out. Five or six
+engines would come nearer the first estimate only with 14 or 16 SRAMs a
+core, so the sizes above are the measured ones, and no logic is added to
+reach a size (runs/ncc_core_engines.rst).
 
 Clocks, resets and modes
 ------------------------
@@ -433,19 +443,25 @@ Configuration ring
   the core about 2 ns for a flop and a buffer.
 
 Hold
-  Every minimum input delay is 0 ps. The fastest far flop (about 25 ps from
-  clock to output at FF) is still later than the earliest skew between our
-  tree and the spine's or the partner's (about 18 ps), so data never arrives
-  before our mean clock edge. Minimum output delays are 0 ps on the mirror
-  link and the ring, whose receiving side carries its own hold delay, which is
-  why one abstract can serve all eight places. The event outputs to the spine
-  (``ev_out_valid``, ``ev_out_data`` and ``ev_in_ready``) hold for 20 ps past
-  our mean edge (a minimum output delay of -20 ps). The spine's registers sit
-  on leaves balanced to the cores' mean, and in flat timing of the first
-  cluster their hold required data at a core pin up to 10.1 ps after that
-  core's mean, 2.1 ps beyond the 8 ps of hold uncertainty that a 0 ps budget
-  allows; 20 ps covers that with margin, and the core's clock-to-output of
-  about 30 ps at FF meets it.
+  On the mirror link and the ring every minimum delay is 0 ps. The fastest
+  far flop (about 25 ps from clock to output at FF) is still later than the
+  earliest skew between our tree and the partner's (about 18 ps), so data
+  never arrives before our mean clock edge, and the receiving side carries
+  its own hold delay, which is why one abstract can serve all eight places.
+
+  The event ports to and from the spine take 20 ps each way. The spine's registers sit on leaves
+  balanced to the cores' mean at SS, and their clock can come a few
+  picoseconds after a core's mean at SS and before it at FF, since the
+  leaves' delay chains and the cores' trees scale differently between the
+  corners. In flat timing of the first cluster the spine's hold required
+  data at a core's ``ev_out_data`` pin 10.1 ps after that core's mean, 2.1 ps
+  beyond the 8 ps of hold uncertainty that a 0 ps budget allows, and after
+  the leaves were balanced again the distributor's data reached a core's
+  ``ev_in_data`` pin 2.6 ps before its mean at FF. So ``ev_out_valid``,
+  ``ev_out_data`` and ``ev_in_ready`` hold for 20 ps past our mean edge (a
+  minimum output delay of -20 ps), and ``ev_in_valid`` and ``ev_in_data``
+  take data up to 20 ps before it (a minimum input delay of -20 ps), which
+  the core's hold repair covers.
 
 .. list-table:: Core port budgets (ps, from the mean clock arrival)
    :header-rows: 1
@@ -459,7 +475,7 @@ Hold
      - clk
      - 300
      -
-     - 0
+     - -20
    * - ``ev_out_ready``
      - clk
      - 600
@@ -523,11 +539,16 @@ fed each core only where its regular M6 straps crossed those pins, up to
 3 um from that line, through two bar cuts. Most of the cluster's 2.1% drop
 lay in those last microns of the cores' 0.12 um M5 pins. The cores draw most
 of their current in the middle band between the SRAM rows in any case, so
-every core now has a wide pair of M6 straps (0.864 um, VDD below and VSS
-above) along its centre line, with eleven cuts onto each M5 pin, and the
-regular M6 and M8 straps are laid so that the line falls midway between a
-VDD and a VSS strap. M8's pitch is 7.92 um and M6's 5.4 um, so that both
-divide the cores' vertical pitch of 118.8 um and meet all eight cores alike.
+every core now has a wide pair of M6 straps (0.544 um, the widest that the
+M6 width table and its 640 nm limit allow, VDD below and VSS above) along
+its centre line, beside the regular M6 straps, with seven cuts onto each M5
+pin. The regular M6 and M8 straps are laid so that the line falls midway
+between a VDD and a VSS strap. M8's pitch is 7.92 um and M6's 5.4 um, so
+that both divide the cores' vertical pitch of 118.8 um and meet all eight
+cores alike. The pair comes from a grid of the core's own, which takes M6
+over the core from the cluster's grid, so that grid repeats the regular
+straps there as well; without them the pair alone carried each core's
+current and the drop rose to 3.7%.
 
 Test
 ----

@@ -20,7 +20,7 @@ sdc = ["sdc/ncc_core_shift.sdc"]
 [[timing.port]]
 name = ["ev_in_valid", "ev_in_data"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [-0.02, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

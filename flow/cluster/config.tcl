@@ -88,7 +88,9 @@ set straps {
     M8 1.6   2.36  7.92
     M9 1.6   2.4   8.0
 }
-set core_centre_pair {0.864 0.288}
+# 0.544 um is the widest M6 of the width table within the deck's 640 nm
+# limit (M6.W.2); a 0.864 um pair broke it.
+set core_centre_pair {0.544 0.288}
 
 # Bumps
 # The bump pitch is the package's: each rail's bumps stand on a 36 um
@@ -168,7 +170,12 @@ set cts_delay_limit 16
 # Repair after the tree
 set port_buffer BUFx4_ASAP7_75t_R
 set hold_corner FF
-set hold_margin 10
+# The mesh input budgets count from one reference register near the mean
+# clock arrival, and the spine's leaves, balanced at SS, spread by some
+# 60 ps at FF. After repair to a 10 ps margin sign-off found three mesh
+# inputs 2.3 ps short of hold, since its extraction and its reference
+# register differ from the flow's, so hold is repaired to 25 ps.
+set hold_margin 25
 # HB4xp67 stays barred: where hold repair chained it, its input pin left M1
 # corner-spacing violations that detailed routing could not clear.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}

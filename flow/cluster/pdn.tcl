@@ -52,18 +52,23 @@ add_pdn_connect -grid cluster -layers {M7 M8}
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 # Core supply pins
-# The M6 straps cross each core's M5 straps, which are its supply pins. Each
-# core draws its current across the middle band between its SRAM rows, and
-# the sign-off solver takes a core's whole load at its centre line, so a
-# wide pair of M6 straps runs along that line over every core. The pair's
-# vias take four cuts on each M5 pin, where a plain strap takes two.
+# Each core draws its current across the middle band between its SRAM rows,
+# and the sign-off solver takes a core's whole load at its centre line, so
+# a wide pair of M6 straps runs along that line over every core, beside the
+# regular M6 straps. A grid of the core's own takes M6 over the core from
+# the cluster grid, so it repeats the regular straps there, on the same
+# pitch and phase. The pair's vias take seven cuts on each M5 pin, where a
+# regular strap takes two bars.
 define_pdn_grid -name cores -macro -cells $core_master -voltage_domains CORE
-set core_height [expr {[[[ord::get_db] findMaster $core_master] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set core_height [expr {[[[ord::get_db] findMaster $core_master] getHeight] / double($units)}]
+lassign [lrange [lsearch -inline -index 0 [lmap {layer width spacing pitch} $straps { list $layer $width $spacing $pitch }] M6] 1 end] \
+    m6_width m6_spacing m6_pitch
+add_pdn_stripe -grid cores -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+    -offset [expr {fmod($core_height / 2 - $m6_pitch / 4, $m6_pitch)}] -starts_with POWER
 lassign $core_centre_pair width spacing
-set pair_offset [expr {$core_height / 2 - $spacing / 2 - $width / 2}]
 add_pdn_stripe -grid cores -layer M6 -width $width -spacing $spacing -pitch $core_height \
-    -offset $pair_offset -number_of_straps 1 -starts_with POWER
-add_pdn_connect -grid cores -layers {M5 M6} -cut_pitch $via_cut_pitch
+    -offset [expr {$core_height / 2 - $spacing / 2 - $width / 2}] -number_of_straps 1 -starts_with POWER
+add_pdn_connect -grid cores -layers {M5 M6}
 add_pdn_connect -grid cores -layers {M6 M7} -cut_pitch $via_cut_pitch
 
 pdngen -failed_via_report $results/pdn_failed_vias.rpt
