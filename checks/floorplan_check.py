@@ -457,6 +457,9 @@ def check_chains(design, masters, settings, result):
             master = master_of(owner)
             if owner == "PIN":
                 found.add(("port", pin))
+            elif masters.get(master, {}).get("class", "").startswith("BLOCK") and pin.startswith("ring_"):
+                # A hardened core's ring ports are on ring_clk, its other ports on clk.
+                found.add(("ring", owner))
             elif REGISTER.match(master) or masters.get(master, {}).get("class", "").startswith("BLOCK"):
                 found.add(("register", owner))
             else:
@@ -520,7 +523,8 @@ def check_chains(design, masters, settings, result):
             last = flops[-1]
             domain = clock_of(last)
             for kind, source in sorted(fan_in(pins_of[last].get("D"))):
-                if (kind == "port" and source in async_inputs) or (kind == "register" and clock_of(source) != domain):
+                if (kind == "port" and source in async_inputs) or (kind == "register" and clock_of(source) != domain) \
+                        or (kind == "ring" and domain != "ring_clk"):
                     result.fail("chain %d ends on %s, which takes a crossing from %s" % (chain, last, source))
                     break
     left_out = scan_flops - chained

@@ -170,12 +170,15 @@ set cts_delay_limit 16
 # Repair after the tree
 set port_buffer BUFx4_ASAP7_75t_R
 set hold_corner FF
+set hold_margin 10
 # The mesh input budgets count from one reference register near the mean
 # clock arrival, and the spine's leaves, balanced at SS, spread by some
-# 60 ps at FF. After repair to a 10 ps margin sign-off found three mesh
-# inputs 2.3 ps short of hold, since its extraction and its reference
-# register differ from the flow's, so hold is repaired to 25 ps.
-set hold_margin 25
+# 60 ps at FF. After repair to 10 ps sign-off found three mesh inputs
+# 2.3 ps short of hold, since its extraction and its reference register
+# differ from the flow's, so paths from the input ports are repaired to
+# 25 ps. A 25 ps margin on every path put so much delay on the merge's
+# ev_out_valid paths that the spine overran that port's budget by 4.9 ps.
+set port_hold_margin 25
 # HB4xp67 stays barred: where hold repair chained it, its input pin left M1
 # corner-spacing violations that detailed routing could not clear.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}

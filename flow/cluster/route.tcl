@@ -65,6 +65,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+
+# Paths from the input ports get a wider margin: hold from every register
+# and core is set aside for one more repair, then restored.
+set launch_pins [concat [all_registers -clock_pins] [get_pins -quiet u_core_*/clk] [get_pins -quiet u_core_*/ring_clk]]
+set_false_path -hold -from $launch_pins
+repair_timing -hold -hold_margin $port_hold_margin
+unset_path_exceptions -hold -from $launch_pins
 set_dont_use $hold_cells
 set placed [lmap item $placed {
     lassign $item inst master
