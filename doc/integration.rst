@@ -113,7 +113,7 @@ flat check (``make own-checks``) holds them in all eight placed contexts.
      - min (ps)
    * - ``ev_in_valid``, ``ev_in_data``
      - clk
-     - 300
+     - 350
      -
      - -20
    * - ``ev_out_ready``
@@ -124,7 +124,7 @@ flat check (``make own-checks``) holds them in all eight placed contexts.
    * - ``ev_out_valid``, ``ev_out_data``
      - clk
      -
-     - 400
+     - 450
      - -20
    * - ``ev_in_ready``
      - clk

@@ -329,7 +329,8 @@ Layers
 ~~~~~~
 
 The core routes on M1 to M5 and has its supply pins on M5 straps. The cluster
-routes signals on M1 to M7. M6 and M7 carry the clock H-tree and the straps
+routes signals on M2 to M7, with M1 only for pin access, as in the core.
+M6 and M7 carry the clock H-tree and the straps
 that reach the cores' M5 pins, and M8 and M9 carry power from a regular array
 of bumps.
 
@@ -413,11 +414,15 @@ Spine to core and core to spine
   channel and the distributor's load enables take every core's ready: the
   distributor's data reached a core pin 277 ps after the mean clock, the
   merge's output register needed 360 ps behind ``ev_out_valid``, and the
-  distributor used 723 ps behind ``ev_in_ready``. The budgets are set from
-  those figures with margin: 300 ps before the core's input pins, 400 ps
-  behind ``ev_out_valid`` and ``ev_out_data``, and 800 ps behind
-  ``ev_in_ready``. The core side of each of these paths is one flop and a
-  buffer, about 150 ps, so the core keeps several hundred picoseconds of
+  distributor used 723 ps behind ``ev_in_ready``. The budgets were first set
+  from those figures with margin at 300 ps before the core's input pins,
+  400 ps behind ``ev_out_valid`` and ``ev_out_data`` and 800 ps behind
+  ``ev_in_ready``. The spine's use of them moves from one layout to the next
+  with its hold repair and the balance of its leaves: later clusters needed
+  up to 308 ps before ``ev_in_valid`` and up to 405 ps behind
+  ``ev_out_valid``. The input budget is therefore 350 ps and the
+  ``ev_out`` budget 450 ps. The core side of each of these paths is one flop
+  and a buffer, about 150 ps, so the core still keeps more than 500 ps of
   margin on each, and on the inputs it pays for the hold delay that the eight
   placements need. ``ev_out_ready`` comes from the merge's row arbiter,
   about 500 ps into the cycle with the wire, so its input delay is 600 ps.
@@ -473,7 +478,7 @@ Hold
      - min
    * - ``ev_in_valid``, ``ev_in_data``
      - clk
-     - 300
+     - 350
      -
      - -20
    * - ``ev_out_ready``
@@ -484,7 +489,7 @@ Hold
    * - ``ev_out_valid``, ``ev_out_data``
      - clk
      -
-     - 400
+     - 450
      - -20
    * - ``ev_in_ready``
      - clk

@@ -35,14 +35,14 @@ set ring_clock [at_mean_arrival ring_clk]
 # and can see their clock some picoseconds after our own mean at SS and
 # before it at FF. Our outputs to them hold for 20 ps past the mean edge,
 # and our inputs from them take data up to 20 ps before it.
-set_input_delay {*}$core_clock -max 300 [get_ports {ev_in_valid ev_in_data[*]}]
+set_input_delay {*}$core_clock -max 350 [get_ports {ev_in_valid ev_in_data[*]}]
 set_input_delay {*}$core_clock -min -20 [get_ports {ev_in_valid ev_in_data[*]}]
 
 # ready from the merge passes its row arbiter first
 set_input_delay {*}$core_clock -max 600 [get_ports ev_out_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports ev_out_ready]
 
-set_output_delay {*}$core_clock -max 400 [get_ports {ev_out_valid ev_out_data[*]}]
+set_output_delay {*}$core_clock -max 450 [get_ports {ev_out_valid ev_out_data[*]}]
 set_output_delay {*}$core_clock -min -20 [get_ports {ev_out_valid ev_out_data[*]}]
 set_output_delay {*}$core_clock -max 800 [get_ports ev_in_ready]
 set_output_delay {*}$core_clock -min -20 [get_ports ev_in_ready]

@@ -20,7 +20,7 @@ sdc = ["sdc/ncc_core_shift.sdc"]
 [[timing.port]]
 name = ["ev_in_valid", "ev_in_data"]
 modes = ["func"]
-input_ns = [-0.02, 0.3]
+input_ns = [-0.02, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -34,7 +34,7 @@ load_ff = 10
 [[timing.port]]
 name = ["ev_out_valid", "ev_out_data"]
 modes = ["func"]
-output_ns = [-0.02, 0.4]
+output_ns = [-0.02, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

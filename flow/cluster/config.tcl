@@ -101,7 +101,10 @@ set bump_pad 16.0
 set bump_point_step 2.0
 
 # Routing
-set signal_layers M1-M7
+# Wires run on M2 to M7, and M1 serves only to reach the cells' pins: a
+# router's M1 jog over a pin broke the deck's V0 rule (V0.M1.AUX.3) once in
+# the spine, as it had in the core.
+set signal_layers M2-M7
 set clock_wire_layer M5
 set htree_layers M6-M7
 

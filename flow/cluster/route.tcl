@@ -1,4 +1,4 @@
-# ncc_cluster routing: signals on M1 to M7, the H-tree on M6 and M7, then detailed routing
+# ncc_cluster routing: signals on M2 to M7, the H-tree on M6 and M7, then detailed routing
 
 source [file join [file dirname [info script]] config.tcl]
 source $repo/flow/common/views.tcl
