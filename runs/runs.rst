@@ -123,3 +123,103 @@ is in the file named in the last column.
      - 20 markers, inside the cores
      - 2,794
      - signoff.rst
+   * - ncc_core
+     - 36fa15d
+     - routed at 139.48 x 111.24 um, strap offset clear of the pin faces only; sign-off IR fail (one strap pair on two state memories)
+     - +61.1 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - 0
+     - 0 (36 windows)
+     - 3,089
+     - ncc_core_outline.rst
+   * - ncc_core
+     - 36fa15d
+     - routed with two strap pairs on every SRAM; full sign-off, SIGNOFF PASS
+     - +66.3 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 0
+     - 0 (36 windows, and seeds 2 to 5)
+     - 3,113
+     - ncc_core_outline.rst
+   * - ncc_cluster
+     - 53496f9
+     - routed on the old core placement with gates by their registers and the inverting H-tree; sign-off clocks, slack, electrical
+     - +148.2 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 
+     - 
+     - ncc_cluster_clock.rst
+   * - ncc_cluster
+     - 79427d9
+     - routed on the 139.48 um core with a 0.864 um centre-line pair; sign-off IR read 0.32% with the cores unloaded (not valid)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ncc_cluster_ir.rst
+   * - ncc_core
+     - 221b735
+     - routed with the -20 ps event input budget; full sign-off, SIGNOFF PASS
+     - +57.0 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 0
+     - 0 (36 windows)
+     - 3,162
+     - ncc_core_outline.rst
+   * - ncc_cluster
+     - 53496f9 with the pair at 0.544 um
+     - routed with a 0.544 um pair and no regular M6 over the cores; full sign-off, 27 pass; IR 3.73% and hold -2.3 ps at three mesh inputs fail, DRC passes
+     - +127.2 (sign-off)
+     - 0
+     - -2.3 (sign-off, FF)
+     - 0
+     - 0 (308 windows)
+     - 2,682
+     - ncc_cluster_ir.rst
+   * - ncc_cluster
+     - 221b735
+     - routed with the regular M6 straps beside the pair and hold repaired to 25 ps; sign-off IR 1.13%, slack passes (run stopped before its DRC); flat check: the spine used 404.9 ps behind ev_out_valid against 400
+     - passes (sign-off)
+     - 0
+     - passes (sign-off)
+     - 0
+     - not run
+     - 
+     - ncc_cluster_clock.rst
+   * - ncc_cluster
+     - a39a452
+     - routed with port paths repaired to 25 ps and others to 10 ps; full sign-off, 28 pass; DRC fails on one V0.M1.AUX.3 marker in the spine; flat check: the spine used 307.6 ps before ev_in_valid against 300
+     - +153.3 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - 0
+     - 1 marker (308 windows)
+     - 2,760
+     - signoff.rst
+   * - ncc_core
+     - 58962a8
+     - routed with the 350/450 ps event budgets; full sign-off, SIGNOFF PASS
+     - +52.0 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - 0 (36 windows)
+     - 3,055
+     - signoff.rst
+   * - ncc_cluster
+     - 58962a8
+     - routed with signals on M2 to M7; full sign-off, SIGNOFF PASS (29 checks); own checks pass
+     - +174.2 (sign-off)
+     - 0
+     - +13.0 (sign-off)
+     - 0
+     - 0 (308 windows)
+     - 2,704
+     - signoff.rst

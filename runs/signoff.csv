@@ -5,32 +5,32 @@ ncc_cluster,bench_cycles,37311
 ncc_cluster,bench_engines,4
 ncc_cluster,bench_workload_end_ns,30930
 ncc_cluster,bench_workload_start_ns,13619
-ncc_cluster,cell_area_um2,2751.92
-ncc_cluster,core_area_um2,149571
-ncc_cluster,die_area_um2,152176
+ncc_cluster,cell_area_um2,2704.07
+ncc_cluster,core_area_um2,144419
+ncc_cluster,die_area_um2,146977
 ncc_cluster,excepted_endpoints,744
 ncc_cluster,exceptions,13
-ncc_cluster,hold_slack_ns,0.013613
+ncc_cluster,hold_slack_ns,0.012988
 ncc_cluster,max_delays_ns,11.176
 ncc_cluster,period_ns,1.176
-ncc_cluster,power_mw,438.912
-ncc_cluster,setup_slack_ns,0.135873
-ncc_cluster,synth_cells,11776
+ncc_cluster,power_mw,438.262
+ncc_cluster,setup_slack_ns,0.174159
+ncc_cluster,synth_cells,11762
 ncc_cluster,timed_endpoints,18636
-ncc_cluster,wire_length_um,293625
+ncc_cluster,wire_length_um,290757
 ncc_core,accumulates_per_engine_cycle,1
 ncc_core,bench_accumulates_per_cycle,4
 ncc_core,bench_engines,4
-ncc_core,cell_area_um2,3086.16
-ncc_core,core_area_um2,15972.1
-ncc_core,die_area_um2,16128.7
+ncc_core,cell_area_um2,3054.73
+ncc_core,core_area_um2,15365.3
+ncc_core,die_area_um2,15516
 ncc_core,excepted_endpoints,1732
 ncc_core,exceptions,13
-ncc_core,hold_slack_ns,0.014288
+ncc_core,hold_slack_ns,0.011706
 ncc_core,max_delays_ns,11.176
 ncc_core,period_ns,1.176
-ncc_core,power_mw,54.3501
-ncc_core,setup_slack_ns,0.059196
-ncc_core,synth_cells,16592
+ncc_core,power_mw,54.2909
+ncc_core,setup_slack_ns,0.052037
+ncc_core,synth_cells,16489
 ncc_core,timed_endpoints,19138
-ncc_core,wire_length_um,191069
+ncc_core,wire_length_um,186713

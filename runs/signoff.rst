@@ -96,3 +96,52 @@ VSS met its limit. Three times the bumps took VDD only from 2.71% to
 2.13%, so most of the drop now lies in the straps between the bumps and the
 cores' M5 pins, not in the bump pitch. The next attempt widens the M6 and
 M7 straps over the cores; the item stays open in ``signoff/pending``.
+
+Closure
+-------
+
+The misses of that run were closed one class at a time, each at its cause,
+with the layouts rebuilt in a build folder of their own and each level
+signed off again (``--record`` renews ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - cause and fix
+     - record
+   * - core utilization 54.4%
+     - outline 139.48 x 111.24 um, 56% of the outline
+     - ncc_core_outline.rst
+   * - M4.S.2 inside the cores
+     - a strap pair over the directories' pin face; the strap offset is
+       now chosen clear of every pin face
+     - ncc_core_outline.rst
+   * - cluster IR 2.13% VDD
+     - the cores' load point on their centre line; a wide M6 pair there,
+       beside the regular straps
+     - ncc_cluster_ir.rst
+   * - clock slew 84.1 ps
+     - clock gates 118 to 140 um from their registers; gates moved to them
+     - ncc_cluster_clock.rst
+   * - flat latency 598.3 ps
+     - coarse leaf chains and a slow tree above the taps; inverting nodes
+       and measured two-size chains
+     - ncc_cluster_clock.rst
+   * - port budgets
+     - the spine's registers see the clock some picoseconds from a core's
+       mean, and the spine's use of the event budgets moves between
+       layouts; event ports take 20 ps of hold each way, and the spine side
+       350 ps before ``ev_in`` and 450 ps behind ``ev_out``
+     - plan, Core port budgets
+   * - on the way: M6.W.2, mesh input hold, V0.M1.AUX.3
+     - a 0.864 um M6 strap (the pair is 0.544 um), a hold reference that
+       sign-off places differently (port paths repaired to 25 ps), a router
+       M1 jog in the spine (cluster signals on M2 to M7)
+     - ncc_cluster_ir.rst, ncc_cluster_clock.rst
+
+The last runs before the release, on commit 58962a8: ``ncc_core`` SIGNOFF
+PASS (28 checks; setup +52.0 ps, hold +11.7 ps); ``ncc_cluster`` SIGNOFF PASS (29 checks; setup +174.2 ps, hold +13.0 ps, IR 1.13% VDD and 1.15% VSS, DRC clean in 308 windows);
+``make own-checks`` passes (flat setup +51.1 ps, hold +12.7 ps, latest clock
+pin 566.9 ps at SS, tap spread 1.4 ps, every core budget in all eight
+contexts). The release run from a clean checkout is in ``runs/release.rst``.
