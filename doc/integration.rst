@@ -46,9 +46,10 @@ Core abstract and placements
 ----------------------------
 
 The core is 139.482 x 111.24 um. All 249 signal pins are on M4 on the west
-edge, with ``clk`` at its midpoint, and the supply pins are the 27 pairs of
-M5 straps. Layers M1 to M5 are closed over the whole core, so the cluster
-crosses it on M6 and above only.
+edge, with ``clk`` 12 nm below its midpoint (on the nearest M4 track), and
+the supply pins are 26 full-height M5 straps of each net. Layers M1 to M5
+are closed over the whole core, so the cluster crosses it on M6 and above
+only.
 
 .. list-table::
    :header-rows: 1
@@ -85,15 +86,21 @@ branch.
    * - figure
      - SS
      - FF
-   * - cluster pin to a core's ``clk`` pin
-     - see ``runs/release.rst``
-     - see ``runs/release.rst``
-   * - core ``clk`` pin to its registers (the core's own tree)
-     - see ``runs/release.rst``
-     - see ``runs/release.rst``
+   * - cluster pin to a core's ``clk`` pin (late arrival, all eight taps)
+     - 283.4 to 284.8 ps
+     - 188.1 to 189.7 ps
+   * - cluster pin to the cores' flops and SRAM clock pins
+     - 546.2 to 566.9 ps
+     - 331.2 to 345.4 ps
+   * - cluster pin to the spine's ``clk`` flops
+     - 536.7 to 564.6 ps
+     - 307.7 to 339.2 ps
 
-The chip's tree should deliver ``clk`` to every cluster pin with the same
-arrival, since the mesh budgets count from the mean clock arrival at the
+These are flat figures with sign-off's extraction of both levels from the
+release run (``build/handoff/reports/clocks.rpt`` and ``htree_taps.rpt``);
+the limit is 595 ps from the cluster pin to any flop or SRAM clock, with the
+taps within 15 ps of each other. The chip's tree should deliver ``clk`` to
+every cluster pin with the same arrival, since the mesh budgets count from the mean clock arrival at the
 port registers of both clusters of a link. ``ring_clk`` (5 ns) enters on the
 south edge and is buffered by the cluster's own tree.
 

@@ -32,12 +32,12 @@ Levels
    * - ncc_core
      - ``ncc_core``
      - one core, hardened once, placed eight times
-     - 23,100 cells with taps, 12 SRAMs
+     - 22,700 cells with taps, 12 SRAMs
    * - ncc_cluster
      - ``ncc_cluster``
      - ``u_core_l0`` to ``u_core_l3`` (left column, mirrored),
        ``u_core_r0`` to ``u_core_r3`` (right column), ``u_spine`` (flat)
-     - 20,500 cells of its own with taps; 205,000 cells and 96 SRAMs as
+     - 21,000 cells of its own with taps; 203,000 cells and 96 SRAMs as
        placed
 
 Row 0 is the southern row, and cores l_k and r_k of row k are mirror
@@ -48,8 +48,8 @@ each engine brings one weight bank and one state memory, so a core has
 The first estimate was 26,000 cells a core, 15,000 in the spine and
 223,000 as placed. ``NUM_ENGINES`` is 4, the planned value and the only one
 that keeps 12 SRAMs a core, 96 in the cluster, and four accumulates a cycle.
-With it the routed core holds 20,002 cells and 3,105 taps and the spine
-15,783 cells and 4,697 taps, fillers and decaps left out. Five or six
+With it the routed core of the release holds 19,622 cells and 3,105 taps
+and the spine 16,264 cells and 4,697 taps, fillers and decaps left out. Five or six
 engines would come nearer the first estimate only with 14 or 16 SRAMs a
 core, so the sizes above are the measured ones, and no logic is added to
 reach a size (runs/ncc_core_engines.rst).

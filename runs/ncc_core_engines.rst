@@ -50,16 +50,22 @@ Synthesis at 1176 ps, SS, RVT and LVT, commit 50f9533, one run for each value
      - 16
 
 Each engine adds 2,000 to 2,300 cells. The placed and stitched core with four
-engines (165 x 110 um outline, commit 4ee1e1b) holds 20,811 cells: 17,649
-logic, scan and repair cells and 3,150 tap cells. The clock tree and the hold
-repair of about 1,100 SRAM inputs are still to come, at one to three delay
-cells a pin, which brings four engines to about 23,000 to 25,000 cells as
-placed. Five engines would place at about 27,500 to 29,500 and six at about
-30,000 to 32,000, with 14 and 16 SRAMs in place of the planned 12.
+engines (165 x 110 um outline, commit 4ee1e1b) held 20,811 cells: 17,649
+logic, scan and repair cells and 3,150 tap cells. From that, before the
+clock tree and hold repair, four engines were put at 23,000 to 25,000 cells
+as placed.
 
-``NUM_ENGINES`` therefore stays at 4, the value nearest the planned 26,000
-cells as placed, with the planned 12 SRAMs a core and 96 in the cluster.
-The synthesized count alone (16,374) is below the plan's, because the
-synthesized cell area came out at 2,442 um2 against the 3,700 um2 that the
-first outline assumed; the outline is sized again from this area (see the
-placement record).
+The routed core of the release (139.48 x 111.24 um, built from commit
+58962a8, runs/release.rst) holds 19,622 cells and 3,105 taps, 22,727 in
+all, fillers left out; 1,264 of the cells are hold cells and the rest
+logic, scan, clock tree and repair cells. The routed spine holds 16,264
+cells and 4,697 taps, fillers and decaps left out. The cluster thus places
+202,777 cells.
+
+``NUM_ENGINES`` stays at 4. It is the planned value and the only one that
+keeps the specified 12 SRAMs a core, 96 in the cluster, with four
+accumulates a cycle. From the synthesized growth of 2,000 to 2,300 cells an
+engine, five engines would place at about 25,000 cells and six at about
+27,000, nearer the first estimate of 26,000, but only with 14 and 16 SRAMs
+a core (estimates, not layouts). The plan's cell counts are
+therefore the measured ones, and no logic is added to reach a size.

@@ -1,0 +1,106 @@
+Known risks of the layout
+=========================
+
+The requirements name two risks: congestion at the weight and state memory
+pins setting the core's critical paths, and hold between flops on different
+H-tree branches. ``make handoff`` measures both with
+``flow/handoff/risks.tcl`` in two sessions of the layout tool, the routed
+core at SS with sign-off's extraction and the flat cluster at FF, into
+``build/handoff/reports/risks``. The figures below are from the release run
+(commit 4e69159, runs/release.rst).
+
+Setup paths of the core
+-----------------------
+
+The core's worst setup paths at SS still run from a weight bank's read data
+into the engine's state word, as in every routed core so far. 15 of the 20
+worst start at an SRAM and none ends at one; the rest start at the neuron
+group registers and end in the engine's update pipeline. The end points lie
+3.7 to 14.1 um from the nearest pin face (median 8.1 um)::
+
+      +51.1  g_engine[3].u_engine.u_bank.u_macro/rd_out[0] (weight bank 3)
+             -> g_engine[3].u_engine.sw_word[43]$_DFFE_PP_/D, 8.3 um from the weight bank 3 face
+      +54.3  u_regs.th_base[0][0]$_SDFFE_PP0P_/QN
+             -> g_engine[3].u_engine.u_update.s2_th_leak[11]$_DFFE_PP_/D, 10.1 um from the weight bank 3 face
+
+Routing at the SRAM pin faces
+-----------------------------
+
+The nets are routed again globally on a copy of the routed core with the
+route stage's layers and adjustments. Usage is the share of a gcell's
+tracks taken by wires and obstructions, in a window 5 um deep in front of
+each pin face, against the core outside the SRAMs:
+
+.. list-table:: Global-route usage (%)
+   :header-rows: 1
+
+   * - area
+     - M2
+     - M3
+     - M4
+     - M5
+   * - core
+     - 48.8
+     - 57.4
+     - 47.6
+     - 57.9
+   * - state memory 2 (west face)
+     - 54.8
+     - 83.7
+     - 49.5
+     - 83.6
+   * - weight bank 0 (east face)
+     - 40.4
+     - 69.4
+     - 33.7
+     - 74.1
+   * - weight bank 3 (east face)
+     - 37.3
+     - 68.7
+     - 35.7
+     - 72.6
+   * - fan-in directory (east face)
+     - 33.3
+     - 43.1
+     - 29.8
+     - 45.1
+
+The fullest window, in front of state memory 2, uses its vertical layers at
+1.46 times the core's average, but no gcell inside any window is over
+capacity (84 of 123,544 gcell layers are, all outside them), and detailed
+routing ends with no violation. The 19.5 um engine channels of the narrower
+outline are the place to watch if the core shrinks again.
+
+Hold across the core boundary
+-----------------------------
+
+At FF the pairs with the least hold slack, with the clock path they share
+and the pessimism removed on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - hold (ps)
+     - common path to
+     - pessimism removed (ps)
+   * - mirror link l3 to r3 (and r3 to l3)
+     - +80.1
+     - htree_row_3
+     - 28.1
+   * - spine to core l1 (distributor)
+     - +60.5
+     - htree_root
+     - 13.8
+   * - core l0 to spine (merge)
+     - +37.1
+     - htree_row_0
+     - 28.4
+
+Mirror partners share the tree down to their row node, so only the branches
+below it see 5% OCV. The distributor registers of row 1 hang on the spine's
+root leaf and share only the tree above the root with their cores, which is
+why that pair gets less pessimism back; it still has 60 ps. The merge's
+registers share the row node with their core and hold 37 ps. No pair is
+near zero, and every one is held by the flat check of each ``make
+signoff``.

@@ -1,0 +1,120 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 4e69159. From a clean checkout of that commit, in an
+empty build folder, we ran::
+
+    make signoff SIGNOFF_OPTIONS=--release
+    make handoff
+
+``make signoff`` built both levels from committed files (synthesis, layout,
+the H-tree rebuilt from the placed cluster, GDS, views, the bump list),
+ran the sign-off command on each level with the release bars, under which
+no item may be open and the recorded figures must hold, and then ran every
+own check. ``signoff/pending`` is empty. The bump list that the run
+regenerated equals the committed one, and the checkout held no other change
+afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``ncc_core`` to GDS and views, ``signoff run --release``
+     - SIGNOFF PASS, 29 checks (record included)
+     - 11 min 50 s
+   * - ``ncc_cluster`` to GDS, ``signoff run --release``
+     - SIGNOFF PASS, 30 checks (levels and record included)
+     - 18 min 27 s
+   * - own checks (outline, flat timing, clocks, shares, scan shift,
+       four-state)
+     - all pass
+     - 48 s
+   * - ``make signoff`` in all
+     - exit 0
+     - 31 min 5 s
+   * - ``make handoff``
+     - exit 0, 29 views and reports and the manifest
+     - 60 s
+
+Sign-off figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ncc_core
+     - ncc_cluster
+   * - setup slack, worst of func and shift at SS, TT and FF
+     - +52.0 ps
+     - +174.2 ps
+   * - hold slack
+     - +11.7 ps
+     - +13.0 ps
+   * - static IR drop VDD / VSS (limits 1.0% core, 1.5% cluster)
+     - 0.80% / 0.75%
+     - 1.13% / 1.15%
+   * - power of the workload at TT (estimate)
+     - 54.3 mW
+     - 438 mW
+   * - clock slew at TT (limit 60 ps)
+     - passes
+     - 27.1 ps
+   * - coverage, lines and branches
+     - 99.7%, 99.2%
+     - 99.0%, 97.9%
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - DRC
+     - clean in 36 of 168 windows
+     - clean in 308 of 1,536 windows
+   * - die area
+     - 15,516 um2 (56% of the outline used)
+     - 146,980 um2
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, both levels, sign-off extraction
+     - setup +51.1 ps (SS), hold +12.7 ps (FF); core to core +80.1 ps,
+       spine to core +52.6 ps, core to spine +37.1 ps at FF
+   * - core port budgets in all eight contexts
+     - every budget holds
+   * - clocks, flat
+     - taps within 1.4 ps (SS) and 1.6 ps (FF); latest flop or SRAM clock
+       566.9 ps at SS against 595 ps; skew 30.2 ps (SS), 37.8 ps (FF)
+   * - shares
+     - hold cells 2.58% of the core, 2.59% flat; SLVT 0% at both levels
+   * - finished core's floorplan targets
+     - pass, utilization 55.8% of the outline by the check's own count
+   * - scan shift
+     - 8 core chains and 70 cluster chains shift through
+   * - four-state runs
+     - no control output unknown after reset, at either level
+
+The IR sum over both levels is 1.92% (VDD) and 1.90% (VSS) against 2.5%.
+Power and IR rest on typical-only SRAM views and are estimates: the
+workload run of each level's bench (``test=workload``) gives the activity,
+and the SRAMs draw what their Liberty views state together with the
+specification's estimates (1.2 mW per 256x64, 0.9 mW per 128x64, 0.8 mW per
+256x32 and 64x64); sign-off reads 49.9 mW of the core's 54.3 mW as SRAM
+power. Timing of paths through the SRAMs rests on their typical-only views
+under a 10% derate.
+
+What was not run
+----------------
+
+The deck checks only the windows that sign-off draws (36 of the core's 168
+and 308 of the cluster's 1,536; further core draws with seeds 2 to 5 passed
+on an earlier build of the same outline). No test silicon, package or
+chip-level timing exists; the mesh and ring budgets stand for the
+neighbouring clusters. The kit has one set of RC rules, so the SS, TT and
+FF parasitics are one extraction.
