@@ -312,9 +312,9 @@ The cores are 111.24 um tall with their margins. Rows step by 118.8 um, a
 multiple of the 2.16 um grid that keeps rows and M4 tracks aligned, so the
 channel between cores in a column is 7.56 um, the step nearest 8 um that
 stays within the 10 um limit. The four rows make the cluster 471.96 um tall.
-Two 144.99 um cores and a 29.862 um spine, the width nearest 30 um that keeps
+Two 139.482 um cores and a 29.862 um spine, the width nearest 30 um that keeps
 sites and the M1, M3 and M5 tracks aligned in both orientations, make the
-cluster 322.434 um wide with its margins. The right column is placed R0 and
+cluster 311.418 um wide with its margins. The right column is placed R0 and
 the left column MY, so the spine-facing edge of every core faces the spine
 and one abstract serves both sides.
 
@@ -340,8 +340,9 @@ Clock tree
 A trunk runs on M7 from the ``clk`` pin to the H-tree root at the cluster's
 centre. From there the tree splits north and south to the middle of each
 half, again to each row, and then east and west on M6 to the two taps of the
-row. Buffers and wire lengths are equal on every branch, so the tap arrivals
-match by construction. The tree is built by its own script from computed
+row. Cells and wire lengths are equal on every branch, so the tap arrivals
+match by construction. The root is a buffer at the end of the long trunk,
+and the nodes below it are inverters, an even number on every branch. The tree is built by its own script from computed
 positions with non-default rules, and the tree builder only builds below the
 taps. Inside a core the tree starts at the tap and reaches every flop and
 SRAM clock pin, with the SRAM clocks on the register tree.
@@ -368,9 +369,12 @@ SRAM clock pin, with the SRAM clocks on the register tree.
      -
      - 100 ps
 
-The spine's registers hang on the row nodes and the root, and their tree is
-balanced to the cores' insertion delay, so spine-to-core paths see little
-skew. Mirror-link and spine-to-core flops share the tree only down to their
+The spine's registers hang on the row nodes and the root, and each of these
+leaves has a delay chain of two buffer sizes ahead of it that balances it to
+the cores' insertion delay at SS, so spine-to-core paths see little skew
+there; at FF the leaves drift some picoseconds from the cores' mean, which
+the event ports' 20 ps hold budgets cover (Core port budgets). Clock gates
+stand by their registers, so no gated net is long. Mirror-link and spine-to-core flops share the tree only down to their
 row node, so 5% OCV falls on the legs, the taps and the core's own tree:
 about 5% of 300 ps on each side, 30 ps between a launch and a capture flop
 in two cores. Core inputs carry the hold delay for the worst of the eight
