@@ -23,16 +23,18 @@ for vt in RVT LVT; do
            "$kit/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz")
 done
 
-sources=(rtl/common/*.v)
+# RTL_ROOT names a patched copy of the RTL
+rtl=${RTL_ROOT:-rtl}
+sources=($rtl/common/*.v)
 case $top in
     ncc_core)
-        sources+=(rtl/mem/*.v rtl/core/*.v)
+        sources+=($rtl/mem/*.v $rtl/core/*.v)
         for sram in fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64; do
             libs+=("$kit/$sram.lib")
         done
         ;;
     ncc_cluster)
-        sources+=(rtl/spine/*.v rtl/ncc_cluster.v rtl/core/ncc_core.v)
+        sources+=($rtl/spine/*.v $rtl/ncc_cluster.v $rtl/core/ncc_core.v)
         ;;
 esac
 

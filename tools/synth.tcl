@@ -57,16 +57,17 @@ set_design_rules -same_polarity
 # clock gates, with the test enable tied low until scan connects it
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
-# sources
-set sources [lsort [glob rtl/common/*.v]]
+# sources, from RTL_ROOT where a patched copy of the RTL is synthesized
+set rtl [expr {[info exists env(RTL_ROOT)] ? $env(RTL_ROOT) : "rtl"}]
+set sources [lsort [glob $rtl/common/*.v]]
 switch $top {
     ncc_core {
-        lappend sources {*}[lsort [glob rtl/mem/*.v]] {*}[lsort [glob rtl/core/*.v]]
+        lappend sources {*}[lsort [glob $rtl/mem/*.v]] {*}[lsort [glob $rtl/core/*.v]]
     }
     ncc_cluster {
-        lappend sources {*}[lsort [glob rtl/spine/*.v]] rtl/ncc_cluster.v
+        lappend sources {*}[lsort [glob $rtl/spine/*.v]] $rtl/ncc_cluster.v
         if {$core_box} {
-            lappend sources rtl/core/ncc_core.v
+            lappend sources $rtl/core/ncc_core.v
             read_rtl -blackbox ncc_core
         }
     }
