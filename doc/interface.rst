@@ -851,6 +851,12 @@ returns 0.
      - TAG_MISS
      - counter
      - spikes whose tag did not match
+   * - 0x0A
+     - SAT (release 1.1)
+     - sticky
+     - [N-1:0] accumulate clamped in engine e, [8+N-1:8] fire sweep clamped
+       in engine e, the rest 0. Cleared by a write of any value and by a clk
+       reset. See Saturation flags below. Release 1.0 has no register here.
    * - 0x10
      - KSQ
      - RW
@@ -899,6 +905,74 @@ returns 0.
      - counter
      - packets accepted and sent at each mesh port
 
+Saturation flags (release 1.1)
+------------------------------
+
+This section is new in release 1.1. In release 1.0, address 0x0A has no
+register: a read returns 0 and a write is acknowledged and changes nothing.
+
+SAT tells the host that a neuron's current or potential clamped, so that
+weights and thresholds can be scaled down. Each bit is set by an event in one
+engine and stays set until it is cleared.
+
+.. list-table:: SAT bits
+   :header-rows: 1
+
+   * - bit
+     - set when
+   * - e, for e below N
+     - an accumulate in engine e clamped I: the exact sum ``I + sext(w)`` lay
+       outside -2^23 .. 2^23 - 1. Local items and received mirror words count
+       alike.
+   * - 8 + e, for e below N
+     - in engine e's fire sweep, a neuron whose MODEL_g is not 3 (off) has
+       ``I >>> IN_SHIFT`` outside the 16-bit range (i16 clamped), or
+       ``V - leak(V) + i16`` outside it (v1 clamped), or, for MODEL_g 1, a
+       new TH whose exact value lies outside it in either direction
+   * - all others, and the bits of absent engines
+     - never (read 0)
+
+A sum that lands exactly on a limit is not a clamp. For example, with I at
+2^23 - 16, a weight of 15 leaves I at 2^23 - 1 and sets nothing, while a
+weight of 16 clamps I to 2^23 - 1 and sets bit e. A neuron whose model is off
+never sets a bit, whatever its fields hold.
+
+Clearing
+  A write of any value to 0x0A clears every bit, and so does a reset of the
+  clk domain. A ring reset leaves SAT as it is. No port shows the clk cycle in
+  which a write is performed, so the outcome is stated at the ports: a clamp
+  caused by a packet accepted at ``ev_in`` (a spike, or the tick that starts
+  the sweep) or by a word taken at ``mir_rx`` after the clearing write's
+  acknowledge has left ``ring_out`` is always seen in a later read. For
+  packets and words accepted before that, whether the write clears their
+  clamp is free. Inside the core, a clamp in the same cycle as the write
+  wins, so the bit stays set, while a read returns the clamps made before
+  the cycle in which it is performed. No clamp is therefore lost between a
+  read and a write: a read and a clearing write offered to the ring at the
+  same times, relative to both clocks and from the same state, are performed
+  in the same ``clk`` cycle, and every clamp that the read does not show is
+  still set after the write.
+
+Clearing writes around a clk reset
+  A ring node performs a write again after a clk reset in two cases (see
+  Clocks and resets): a write held from before ``rst_n`` fell, and one whose
+  acknowledge was taken up to eight ``ring_clk`` cycles before the node saw
+  the reset. Such a write must not clear clamps made after the reset, which
+  has cleared SAT already. The node's timing bounds when it can be performed:
+  a held write within four ``clk`` cycles after the internal reset ends; a
+  repeated one only while the node still sees the clk domain in reset, which
+  it sees up again 16 cycles after the internal reset ends plus two
+  ``ring_clk`` cycles of synchronizer, after which the request takes one
+  more ``ring_clk`` cycle and up to four ``clk`` cycles to be performed. That
+  is at most 16 + 4 + 3 x 4.25 = 33 ``clk`` cycles after the internal reset
+  ends. A write to SAT performed in the first 64 ``clk`` cycles after the
+  internal reset ends therefore leaves SAT unchanged, which covers both cases
+  with a margin of about two. A new frame can also be performed inside that
+  window; it is acknowledged as usual and leaves SAT unchanged, which the
+  rule above allows, since every clamp then in SAT comes from a packet
+  accepted before its acknowledge. After the window, SAT reads only clamps
+  made after the reset.
+
 Where requests meet
 -------------------
 
@@ -941,3 +1015,8 @@ Where requests meet
      - performed once after the reset ends
    * - a ring write and a ring reset
      - performed or not, order free; never with other data
+   * - a write to SAT and a clamp (release 1.1)
+     - a clamp from a packet or mirror word accepted after the write's
+       acknowledge is kept; earlier ones are kept or cleared, order free
+   * - a write to SAT performed again after a clk reset (release 1.1)
+     - SAT unchanged (the reset has cleared it)
