@@ -289,3 +289,11 @@ lists every feed point. The IR limit is 2.5% a rail: 1.0% inside the core
 and 1.5% from the bumps to the core pins. The core's supply pins are its
 M5 straps, which the cluster's M6 straps reach, with a wide M6 pair along
 each core's centre line.
+
+Sign-off's power adds the specification's SRAM estimates to what the SRAM
+views already draw. In the release run a core draws 4.4 mW of logic,
+38.2 mW of SRAM by the views and 11.7 mW of SRAM estimates (54.3 mW), and
+the cluster 438 mW. On the specification's basis, logic and estimates, that
+is 16.1 mW a core and 132.7 mW the cluster. The IR figures are judged at
+the larger sum, so they are pessimistic for a grid sized on that basis. All
+power figures rest on typical-only SRAM views and are estimates.

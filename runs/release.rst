@@ -56,9 +56,15 @@ Sign-off figures
    * - static IR drop VDD / VSS (limits 1.0% core, 1.5% cluster)
      - 0.80% / 0.75%
      - 1.13% / 1.15%
-   * - power of the workload at TT (estimate)
+   * - power of the workload at TT as sign-off sums it (estimate)
      - 54.3 mW
      - 438 mW
+   * - of which logic / SRAM by views / SRAM by the specification's estimates
+     - 4.4 / 38.2 / 11.7 mW
+     - 3.9 mW of the spine and assembly, 434.3 mW of the eight cores
+   * - power on the specification's basis (logic and SRAM estimates)
+     - 16.1 mW
+     - 132.7 mW
    * - clock slew at TT (limit 60 ps)
      - passes
      - 27.1 ps
@@ -101,13 +107,23 @@ Own checks
      - no control output unknown after reset, at either level
 
 The IR sum over both levels is 1.92% (VDD) and 1.90% (VSS) against 2.5%.
-Power and IR rest on typical-only SRAM views and are estimates: the
-workload run of each level's bench (``test=workload``) gives the activity,
-and the SRAMs draw what their Liberty views state together with the
-specification's estimates (1.2 mW per 256x64, 0.9 mW per 128x64, 0.8 mW per
-256x32 and 64x64); sign-off reads 49.9 mW of the core's 54.3 mW as SRAM
-power. Timing of paths through the SRAMs rests on their typical-only views
-under a 10% derate.
+Power and IR rest on typical-only SRAM views and are estimates. The
+workload run of each level's bench (``test=workload``) gives the activity.
+Sign-off adds the specification's SRAM estimates (1.2 mW per 256x64,
+0.9 mW per 128x64, 0.8 mW per 256x32 and 64x64, 11.7 mW for a core's 12
+SRAMs) to what the SRAM views already draw (38.2 mW: 4.7 mW for each 64x64
+register file and 2.4 mW for each other SRAM), so 49.9 mW of the core's
+54.3 mW is SRAM power, counted twice over in effect. The specification's
+basis is the logic with the estimates: 4.4 + 11.7 = 16.1 mW a core and
+8 x 16.1 + 3.9 = 132.7 mW the cluster. The IR drop above is judged at the
+sum, 54.3 and 438 mW, and is therefore pessimistic against that basis.
+Timing of paths through the SRAMs rests on their typical-only views under a
+10% derate.
+
+The split comes from the release run's power reports (per-instance power of
+``ncc_core`` and ``ncc_cluster``, the SRAM instances summed apart) and from
+the estimates in the core's locked limits; the cluster's run counts each
+core at the 54.29 mW of the core's own run.
 
 What was not run
 ----------------
