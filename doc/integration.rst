@@ -22,10 +22,12 @@ commit of each file. No view is committed.
      - views
    * - ``ncc_core``
      - GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF at each
-       corner, SDC of each mode, port budgets as SDC and as a table
+       corner, standalone functional SDC for each corner and scan shift SDC,
+       port budgets as SDC for each corner and as a table
    * - ``ncc_cluster``
-     - GDS with the eight cores merged, netlist, SPEF at each corner, SDC of
-       each mode, bump feed points (CSV)
+     - GDS with the eight cores merged, netlist, SPEF at each corner,
+       standalone functional SDC for each corner and scan shift SDC, bump
+       feed points (CSV)
    * - clock
      - the H-tree script (``flow/cluster/htree.tcl``) and the taps that it
        built, with their arrivals at SS and FF
@@ -41,6 +43,55 @@ extraction. The core's Liberty views are written one corner a session from
 the routed core, from constraints without driving cells or derates, so the
 level above applies its own 5% OCV to each whole arc. Their input and output
 times count from the core's ``clk`` pin and include its insertion delay.
+
+The handed-off SDCs need nothing but a timing tool. The SDCs in ``sdc/``
+count the port budgets from the mean clock arrival at a level's registers
+through ``at_mean_arrival``, a helper of the sign-off command that other
+tools lack. Sign-off times each corner in a session of its own, and the
+helper picks the register clock pin nearest the mean of that corner. For the
+hand-off we make the same pick on sign-off's netlist and extraction, one
+corner a session, and write the functional SDC of each level once for each
+corner (``ncc_core_SS.sdc``, ``ncc_core_TT.sdc`` and ``ncc_core_FF.sdc``, and
+the same for ``ncc_cluster`` and the core's port budgets). Every budget names
+the picked pin as its ``-reference_pin``, and ``make handoff`` stops if
+sign-off's own timing of that corner counted from another pin. A file must be
+read with the Liberty and SPEF of its own corner. Each SDC propagates its
+clocks itself, and its head names the corner, the sign-off run and the
+layout, with the arrival at the reference pin and the registers' mean.
+
+One file for all corners is not enough, because the pin differs from corner
+to corner at both levels. At the cluster the best single pin that a session
+of SS, TT and FF together found on the release layouts sees ``clk`` 2.6 ps
+after the registers' mean at SS and 3.7 ps before it at FF, and the mesh port
+slacks under that file differed from sign-off's by up to 7.7 ps.
+
+The scan shift SDC of each level is one file with the FF pins, because shift
+runs at a 10 ns clock and only its hold checks are tight. Sign-off reads the
+kit's sequential Liberty without the ``when`` conditions of the clock gates'
+arcs, so the clock reaches the same registers in both modes, and its shift
+timing at FF counted from these pins too. At SS and TT it counted from the
+pins of the functional files of those corners. With the kit's files as they
+are, OpenSTA passes only the falling edge of ``clk`` through a clock gate
+whose ``SE`` pin is held high. The core's ``clk`` reference pin sits behind
+such a gate, so the ``clk`` port budgets of ``ncc_core_shift.sdc`` have no
+path in a tool that reads the kit's Liberty. The cluster's pin does not, and
+its shift budgets time normally.
+
+``make handoff`` checks these files before it writes the manifest. Every
+handed-off SDC is read first for a ``source`` line, a call of the helper and
+a port budget without a reference pin. The functional SDC of SS and of FF is
+then loaded alone in OpenSTA, the timer that sign-off uses, with the kit and
+SRAM Liberty (and the core's views at the cluster), the hand-off netlist and
+the SPEF of that corner. The worst setup and hold slack of each budgeted port
+group must be within 1 ps of sign-off's. These are the event, ready, mirror
+and ring ports of the core and the mesh and ring ports of the cluster.
+Sign-off's own timing gives the slack of every output port, but only the
+worst path of each endpoint, so the input ports are compared with a session
+that reads the SDC of ``sdc/`` with the helper as sign-off does. On the
+release layouts the two agree within 0.01 ps at both levels
+(``reports/ncc_core_sdc.rpt`` and ``reports/ncc_cluster_sdc.rpt``). Note
+that a timer that takes an output's reference pin at its early arrival for
+setup reports lower output slacks than sign-off does.
 
 Core abstract and placements
 ----------------------------

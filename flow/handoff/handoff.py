@@ -59,15 +59,22 @@ def read_report(folder, level):
     return report
 
 
-def stale_inputs(report, judged):
+def in_build(path, build):
+    """A path that a sign-off run recorded, in the build folder given where it names build/."""
+    if build and path.startswith("build/"):
+        return os.path.join(build, path[len("build/"):])
+    return os.path.join(REPO, path)
+
+
+def stale_inputs(report, judged, build=None):
     """Inputs of a sign-off run, among those that judged() selects, whose files have changed since."""
     changed = []
     for path, digest in sorted(report.get("inputs", {}).items()):
         if not judged(path):
             continue
-        if not os.path.exists(os.path.join(REPO, path)):
+        if not os.path.exists(in_build(path, build)):
             changed.append(f"{path} (gone)")
-        elif sha256(os.path.join(REPO, path)) != digest:
+        elif sha256(in_build(path, build)) != digest:
             changed.append(path)
     return changed
 
@@ -94,11 +101,11 @@ def finish(report_path, lines):
 
 # sign-off run of a level
 
-def check_signoff(level, folder, stamp):
+def check_signoff(level, folder, stamp, build=None):
     report = read_report(folder, level)
     if report.get("not_run"):
         raise Failure(f"{folder} is a partial sign-off run of {level} (left out: {', '.join(report['not_run'][:6])} ..)")
-    changed = stale_inputs(report, layout_input)
+    changed = stale_inputs(report, layout_input, build)
     if changed:
         raise Failure(f"the sign-off run in {folder} judged other files than the current ones of {level}: "
                       f"changed since are {', '.join(changed)}; run the sign-off of {level} again")
@@ -234,8 +241,9 @@ def check_lef(path, report_path):
 
 # port budgets
 
-def budget_lines(sdc_path):
-    """Port delays of an SDC in order: (heading, command, clock, side, value, ports)."""
+def budget_lines(sdc_path, skip_scan=False):
+    """Port delays of an SDC in order: (heading, command, clock, side, value, ports); with skip_scan, none of the
+    scan ports."""
     clocks = {}
     variables = {}
     found = []
@@ -264,6 +272,8 @@ def budget_lines(sdc_path):
                 variables[match.group(1)] = match.group(2).split()
                 continue
             if not re.match(r"set_(input|output)_delay\b", text):
+                continue
+            if skip_scan and heading.startswith("scan"):
                 continue
             match = re.match(r"(set_(?:input|output)_delay) \{\*\}\$(\w+) -(max|min) (\S+) (.+)$", text)
             target = match and (re.fullmatch(r"\[get_ports \{([^}]*)\}\]", match.group(5))
@@ -318,34 +328,35 @@ def clock_periods(sdc_path):
     return periods
 
 
-def port_budgets(sdc_path, signoff, sdc_out, table_out):
+def port_budgets(sdc_path, signoff, sdc_out, table_out, resolved_paths):
     groups = budget_groups(budget_lines(sdc_path))
     periods = clock_periods(sdc_path)
-    sdc = [f"# ncc_core port budgets (ps), taken from {relative(sdc_path)}",
-           "",
-           "# Each budget counts from the mean clock arrival at the core's own registers. With the",
-           "# sign-off command's sdc.tcl loaded, at_mean_arrival picks the register nearest that mean;",
-           "# without it the delays count from the clock edge, and that arrival must be added.",
-           "if {[llength [info commands at_mean_arrival]]} {",
-           "    set core_clock [at_mean_arrival clk]",
-           "    set ring_clock [at_mean_arrival ring_clk]",
-           "} else {",
-           "    set core_clock {-clock clk}",
-           "    set ring_clock {-clock ring_clk}",
-           "}"]
-    heading = None
-    for ports, group in groups.items():
-        if group["heading"] != heading:
-            heading = group["heading"]
-            sdc += ["", f"# {heading}"]
-        clock = "$core_clock" if group["clock"] == "clk" else "$ring_clock"
-        for direction in ("input", "output"):
-            if direction not in group:
-                continue
-            for side in ("max", "min"):
-                sdc.append(f"set_{direction}_delay {{*}}{clock} -{side} {group[direction][side]:g} "
-                           f"[get_ports {{{' '.join(ports)}}}]")
-    write_text(sdc_out, sdc)
+    report = read_report(signoff, "ncc_core")
+    if "{corner}" not in sdc_out:
+        raise Failure(f"the port budgets are written a corner a file, so {sdc_out} must hold {{corner}}")
+    for resolved_path in resolved_paths:
+        corner, resolved = read_resolved(resolved_path, "ncc_core", sdc_path)
+        same_as_signoff(resolved, corner, signoff, "func")
+        sdc = [f"# ncc_core port budgets (ps) at {corner}, taken from {relative(sdc_path)}", "#"]
+        sdc += standalone_head("ncc_core", sdc_path, corner, resolved, report, signoff)
+        heading = None
+        for ports, group in groups.items():
+            if group["heading"] != heading:
+                heading = group["heading"]
+                sdc += ["", f"# {heading}"]
+            clock = reference_words(resolved, group["clock"], resolved_path)
+            for direction in ("input", "output"):
+                if direction not in group:
+                    continue
+                for side in ("max", "min"):
+                    sdc.append(f"set_{direction}_delay {clock} -{side} {group[direction][side]:g} "
+                               f"[get_ports {{{' '.join(ports)}}}]")
+        path = sdc_out.replace("{corner}", corner)
+        write_text(path, sdc)
+        problems = scan_sdc(path, clocks_here=False)
+        if problems:
+            os.remove(path)
+            raise Failure(f"the port budgets in {path} would not be standalone: {problems[0]}")
 
     table = [".. list-table:: Core port budgets (ps, from the mean clock arrival at the core's registers)",
              "   :header-rows: 1",
@@ -399,6 +410,389 @@ def compact_ports(ports):
         else:
             names.extend(f"{name}[{bit}]" for bit in bits)
     return names
+
+
+
+# standalone constraints
+
+HELPER_CALL = re.compile(r"\b(at_mean_arrival|mean_clock_arrival)\b")
+SDC_TOLERANCE = 1.0
+CHECK_CORNERS = ("SS", "FF")
+
+
+def read_resolved(path, level, sdc_path):
+    """(corner, {clock: {"words", "pin", "arrivals": [(corner, mean, pin)]}}) from a session that resolved an SDC's
+    budgets at one corner."""
+    found = {}
+    session = None
+    propagated = []
+    ended = False
+    with open(need(path, "a session that resolved the port budgets")) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if ended:
+                raise Failure(f"{path}:{number}: text behind the end line")
+            key = words[0]
+            if key == "session" and len(words) == 4 and words[3] in CORNERS:
+                session = words[1:]
+            elif key == "inputs":
+                pass
+            elif key == "propagated":
+                propagated = words[1:]
+            elif key == "words" and len(words) in (4, 6) and words[2:4] == ["-clock", words[1]]:
+                entry = found.setdefault(words[1], {"arrivals": []})
+                entry["words"] = words[2:]
+                entry["pin"] = words[5] if len(words) == 6 and words[4] == "-reference_pin" else None
+                if len(words) == 6 and entry["pin"] is None:
+                    raise Failure(f"{path}:{number}: line not understood: {line.strip()[:80]}")
+            elif key == "arrival" and len(words) == 7 and words[3] == "mean" and words[5] == "pin" \
+                    and words[1] in found:
+                try:
+                    found[words[1]]["arrivals"].append((words[2], float(words[4]), float(words[6])))
+                except ValueError:
+                    raise Failure(f"{path}:{number}: line not understood: {line.strip()[:80]}")
+            elif key == "end" and len(words) == 1:
+                ended = True
+            else:
+                raise Failure(f"{path}:{number}: line not understood: {line.strip()[:80]}")
+    if not ended:
+        raise Failure(f"{path} stops before its end line: the session did not finish")
+    if not session or session[:2] != [level, os.path.basename(sdc_path)]:
+        raise Failure(f"{path} resolved {' '.join(session or ['nothing'])}, not {level} {os.path.basename(sdc_path)}")
+    corner = session[2]
+    for clock, entry in found.items():
+        if clock not in propagated:
+            raise Failure(f"{path}: {clock} was not propagated, so its arrivals are not the tree's")
+        if entry["pin"] and [arrival[0] for arrival in entry["arrivals"]] != [corner]:
+            raise Failure(f"{path}: the arrivals of {clock} are not those of {corner} alone")
+    return corner, found
+
+
+def signoff_references(signoff, mode, corner):
+    """{clock: {pin}} that sign-off's own timing of a mode and corner counted the port budgets from."""
+    path = need(os.path.join(signoff, "timing", mode, corner, "effective.sdc"),
+                f"the constraints as sign-off applied them in {mode} mode at {corner}")
+    found = {}
+    with open(path) as source:
+        for line in source:
+            if "-reference_pin" not in line:
+                continue
+            match = re.search(r"-clock \[get_clocks \{(\S+?)\}\].* -reference_pin \[get_pins \{([^{}]+)\}\]", line)
+            if not match:
+                raise Failure(f"{path}: line not understood: {line.strip()[:80]}")
+            found.setdefault(match.group(1), set()).add(match.group(2))
+    return found
+
+
+def same_as_signoff(resolved, corner, signoff, mode):
+    """Fails unless sign-off's timing of this corner counted each clock's budgets from the pin resolved here."""
+    applied = signoff_references(signoff, mode, corner)
+    for clock, entry in sorted(resolved.items()):
+        if entry["pin"] is None:
+            continue
+        if applied.get(clock) != {entry["pin"]}:
+            raise Failure(f"the session picked {entry['pin']} for {clock} at {corner}, but sign-off's {mode} timing "
+                          f"there counted from {', '.join(sorted(applied.get(clock, []))) or 'no pin'}")
+
+
+def reference_words(resolved, clock, resolved_path):
+    """'-clock CLOCK -reference_pin [get_pins {PIN}]' for the pin that the helper picked."""
+    if clock not in resolved:
+        raise Failure(f"{resolved_path} names no reference for {clock}")
+    entry = resolved[clock]
+    if entry["pin"] is None:
+        raise Failure(f"at_mean_arrival gave only '{' '.join(entry['words'])}' on this layout, so the budgets of "
+                      f"{clock} would count from the clock edge ({resolved_path})")
+    if re.search(r"[{}\s]", entry["pin"]):
+        raise Failure(f"the reference pin {entry['pin']} cannot be written in braces")
+    return f"-clock {clock} -reference_pin [get_pins {{{entry['pin']}}}]"
+
+
+def standalone_head(level, sdc_path, corner, resolved, report, signoff, note=""):
+    """Comment lines that name the corner, the layout and the sign-off run behind the reference pins, with their
+    arrivals."""
+    inputs = report.get("inputs", {})
+    layout = [f"{inputs[path][:12]} ({os.path.basename(path)})" for path in (f"build/{level}/final.def",
+                                                                            f"build/{level}/final.gds")
+              if path in inputs]
+    if len(layout) != 2:
+        raise Failure(f"the sign-off report in {signoff} does not record the final DEF and GDS of {level}")
+    text = (f"Constraints for the {corner} corner. Written by make handoff from {relative(sdc_path)} for the layout "
+            f"that signoff run signoff/{report.get('name')}.toml judged {report.get('verdict')} ({signoff}, "
+            f"{when(os.path.join(signoff, 'report.json'))}). The sha256 sums of that layout begin "
+            f"{' and '.join(layout)}. This file needs no helper. Each port budget counts from the register "
+            f"clock pin that sign-off's sdc.tcl (at_mean_arrival) picked as nearest the registers' mean clock "
+            f"arrival, in a session of {corner} alone on sign-off's netlist and extraction of this layout, and "
+            f"sign-off's own timing at {corner} counted from the same pin. {note}")
+    lines = ["# " + line for line in textwrap.wrap(text.strip(), 98, break_on_hyphens=False)]
+    lines += ["#", f"# clock arrival at the reference pin at {corner}, and the mean over the registers (ps)"]
+    for clock, entry in sorted(resolved.items()):
+        if entry["pin"] is None:
+            continue
+        for _, mean, pin in entry["arrivals"]:
+            lines.append(f"#   {clock} at {entry['pin']}: {pin:.2f} (mean {mean:.2f})")
+    return lines
+
+
+def standalone_sdc(level, sdc_path, resolved_path, signoff, out_path, mode, note, resolved_sdc=None):
+    """The SDC with the helper's calls replaced by what they resolved to on the signed-off layout at one corner."""
+    corner, resolved = read_resolved(resolved_path, level, resolved_sdc or sdc_path)
+    same_as_signoff(resolved, corner, signoff, mode)
+    report = read_report(signoff, level)
+    with open(need(sdc_path, "the constraints")) as source:
+        lines = source.read().splitlines()
+    if not lines or not lines[0].startswith("#"):
+        raise Failure(f"{sdc_path} does not begin with its title line")
+
+    references = {}
+    helper = False
+    body = []
+    for number, line in enumerate(lines[1:], 2):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            body.append(line)
+            continue
+        match = re.fullmatch(r"source\s+(\S+)", text)
+        if match:
+            if os.path.basename(match.group(1)) != "sdc.tcl":
+                raise Failure(f"{sdc_path}:{number}: sources {match.group(1)}, which the hand-off does not carry")
+            helper = True
+            continue
+        match = re.fullmatch(r"set (\w+) \[at_mean_arrival (\w+)\]", text)
+        if match:
+            references[match.group(1)] = reference_words(resolved, match.group(2), resolved_path)
+            continue
+        if HELPER_CALL.search(text):
+            raise Failure(f"{sdc_path}:{number}: a helper call that the hand-off cannot resolve: {text[:80]}")
+        for variable, words in references.items():
+            line = line.replace("{*}$" + variable, words)
+        body.append(line)
+
+    # The helper propagated the clocks when it was sourced, so the file now
+    # does it itself, at the end of the paragraph that creates them.
+    if helper and not any(line.strip().startswith("set_propagated_clock") for line in body):
+        last = max((index for index, line in enumerate(body) if line.strip().startswith("create_clock")), default=None)
+        if last is None:
+            raise Failure(f"{sdc_path} sources the helper but creates no clock")
+        while last + 1 < len(body) and body[last + 1].strip():
+            last += 1
+        body.insert(last + 1, "set_propagated_clock [all_clocks]")
+
+    head = [lines[0], "#"] + standalone_head(level, sdc_path, corner, resolved, report, signoff, note)
+    write_text(out_path, head + body)
+    problems = scan_sdc(out_path)
+    if problems:
+        os.remove(out_path)
+        raise Failure(f"{out_path} would not be standalone: {problems[0]}")
+    print(f"{relative(out_path)}: standalone at {corner}, " + "; ".join(
+        f"{clock} from {entry['pin']}" for clock, entry in sorted(resolved.items()) if entry["pin"]))
+    return 0
+
+
+def scan_sdc(path, clocks_here=True):
+    """Reasons why an SDC cannot be read without sign-off's helper, or counts its budgets from the clock edge."""
+    problems = []
+    creates = propagates = False
+    delays = 0
+    with open(need(path, "a hand-off SDC")) as source:
+        for number, line in enumerate(source, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            match = re.match(r"source\s+(\S+)", text)
+            if match:
+                problems.append(f"{path}:{number}: sources {match.group(1)}")
+            for call in HELPER_CALL.findall(text):
+                problems.append(f"{path}:{number}: calls {call}, which only sign-off's sdc.tcl defines")
+            if re.match(r"set_(input|output)_delay\b", text):
+                delays += 1
+                if not re.search(r"-reference_pin\s+\[get_pins \{[^{}\s]+\}\]", text):
+                    problems.append(f"{path}:{number}: a port budget that counts from the clock edge "
+                                    f"(no -reference_pin): {text[:70]}")
+            creates |= text.startswith("create_clock")
+            propagates |= text.startswith("set_propagated_clock")
+    if not delays:
+        problems.append(f"{path} has no port budgets")
+    if clocks_here and not creates:
+        problems.append(f"{path} creates no clock")
+    if creates and not propagates:
+        problems.append(f"{path} leaves its clocks ideal, although the layout has its clock trees")
+    return problems
+
+
+def scan_sdcs(paths):
+    failures = []
+    for path in paths:
+        try:
+            failures += scan_sdc(path, clocks_here="port_budgets" not in os.path.basename(path))
+        except Failure as error:
+            failures.append(str(error))
+    for failure in failures:
+        print("FAIL  sdc_scan: " + failure)
+    print(f"standalone SDC: {'FAIL' if failures else 'PASS'}, {len(paths)} {'file' if len(paths) == 1 else 'files'}")
+    return 1 if failures else 0
+
+
+def port_groups(sdc_path, out_path):
+    """The budgeted port groups of an SDC, scan ports aside, one a line: name, direction, port patterns."""
+    lines = []
+    for index, (ports, group) in enumerate(budget_groups(budget_lines(sdc_path, skip_scan=True)).items(), 1):
+        for direction in ("input", "output"):
+            if direction in group:
+                lines.append(f"g{index}{direction[0]} {direction} {' '.join(ports)}")
+    write_text(out_path, lines)
+    print(f"port groups: {len(lines)} from {relative(sdc_path)}")
+    return 0
+
+
+def read_groups(path):
+    groups = {}
+    with open(need(path, "the list of port groups")) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) < 3 or words[1] not in ("input", "output"):
+                raise Failure(f"{path}:{number}: line not understood: {line.strip()[:80]}")
+            groups[words[0]] = (words[1], words[2:])
+    if not groups:
+        raise Failure(f"{path} lists no port group")
+    return groups
+
+
+def read_port_session(path, level, kind, corner, sdc_path):
+    """({group: (ports, {check: slack or None})}, problems) from a session of the port groups."""
+    found = {}
+    head = {}
+    ended = False
+    with open(need(path, f"the {kind} session of {level} at {corner}")) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if ended:
+                raise Failure(f"{path}:{number}: text behind the end line")
+            try:
+                if words[0] in ("session", "inputs", "helper", "propagated") and words[0] not in head:
+                    head[words[0]] = words[1:]
+                elif words[0] == "group" and len(words) == 8 and words[4] == "setup" and words[6] == "hold":
+                    found[words[1]] = (int(words[3]), {check: None if value == "none" else float(value)
+                                                      for check, value in (words[4:6], words[6:8])})
+                elif words == ["end"]:
+                    ended = True
+                else:
+                    raise ValueError
+            except ValueError:
+                raise Failure(f"{path}:{number}: line not understood: {line.strip()[:80]}")
+    if not ended:
+        raise Failure(f"{path} stops before its end line: the session did not finish")
+    if head.get("session") != [level, kind, corner]:
+        raise Failure(f"{path} is a session of {' '.join(head.get('session', ['nothing']))}, "
+                      f"not of {level} {kind} {corner}")
+    problems = []
+    if not head.get("inputs"):
+        raise Failure(f"{path} names no inputs")
+    if os.path.abspath(head["inputs"][-1]) != os.path.abspath(sdc_path):
+        problems.append(f"sdc_check/{corner}: the {kind} session read {head['inputs'][-1]}, not {sdc_path}")
+    helper = ["yes"] if kind == "reference" else ["no"]
+    if head.get("helper") != helper:
+        raise Failure(f"{path}: the helper was {'absent' if kind == 'reference' else 'present'} in the {kind} session")
+    if sorted(head.get("propagated", [])) != ["clk", "ring_clk"]:
+        raise Failure(f"{path}: the clocks were not both propagated ({' '.join(head.get('propagated', [])) or 'none'})")
+    return found, problems
+
+
+def glob_pattern(pattern):
+    return re.compile(".*".join(re.escape(part) for part in pattern.split("*")) + "$")
+
+
+def signoff_port_slacks(folder, corner):
+    """{port: {check: ps}} of the output ports, from a sign-off run's own list of path ends."""
+    path = need(os.path.join(folder, "timing", "func", corner, "sta.tsv"), f"sign-off's timing of {corner}")
+    found = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if not line.startswith("slack\t"):
+                continue
+            words = line.rstrip("\n").split("\t")
+            if len(words) != 7:
+                raise Failure(f"{path}:{number}: line not understood: {line.strip()[:80]}")
+            if words[2] not in ("output setup", "output hold"):
+                continue
+            try:
+                slack = 1000 * float(words[4])
+            except ValueError:
+                raise Failure(f"{path}:{number}: line not understood: {line.strip()[:80]}")
+            check = words[2].split()[1]
+            slacks = found.setdefault(words[5], {})
+            slacks[check] = min(slack, slacks.get(check, slack))
+    if not found:
+        raise Failure(f"{path} lists no output port")
+    return found
+
+
+def picoseconds(value):
+    return f"{value:9.2f}" if value is not None else f"{'-':>9}"
+
+
+def sdc_check(level, groups_path, sessions, sdc_path, handoff_sdc, signoff, report_path):
+    groups = read_groups(groups_path)
+    if "{corner}" not in handoff_sdc:
+        raise Failure(f"the hand-off's SDCs are one a corner, so {handoff_sdc} must hold {{corner}}")
+    lines = [f"Port slacks of {level} under the hand-off's SDC and under sign-off's (ps)", "",
+             f"hand-off:  {handoff_sdc.replace('{corner}', 'CORNER')} in a session of its corner with no helper, on the kit and SRAM Liberty and the hand-off "
+             f"netlist and SPEF",
+             f"reference: {relative(sdc_path)} with sign-off's sdc.tcl, read as sign-off reads it, on the same "
+             f"netlist and SPEF",
+             f"sign-off:  the output ports' own slacks of {signoff}/timing/func/CORNER/sta.tsv",
+             f"Each pair must agree within {SDC_TOLERANCE:g} ps.", "",
+             f"{'corner':6} {'ports':58} {'check':5} {'hand-off':>9} {'reference':>9} {'sign-off':>9} {'worst gap':>9}"]
+    failures = []
+    for corner in CHECK_CORNERS:
+        handoff, problems = read_port_session(os.path.join(sessions, f"{level}_handoff_{corner}.txt"), level,
+                                              "handoff", corner, handoff_sdc.replace("{corner}", corner))
+        failures += problems
+        reference, problems = read_port_session(os.path.join(sessions, f"{level}_reference_{corner}.txt"), level,
+                                                "reference", corner, sdc_path)
+        failures += problems
+        outputs = signoff_port_slacks(signoff, corner)
+        for name, (direction, patterns) in groups.items():
+            shown = " ".join(patterns) + (" (in)" if direction == "input" else " (out)")
+            for session, kind in ((handoff, "hand-off"), (reference, "reference")):
+                if name not in session:
+                    raise Failure(f"the {kind} session at {corner} has no figures of {shown}")
+                if session[name][0] == 0:
+                    failures.append(f"sdc_check/{corner}/{shown}: no such port in the {kind} session")
+            listed = {}
+            if direction == "output":
+                matching = [slacks for port, slacks in outputs.items()
+                            if any(glob_pattern(pattern).match(port) for pattern in patterns)]
+                if not matching:
+                    raise Failure(f"sign-off's timing at {corner} lists no port of {shown}")
+                listed = {check: min(slacks[check] for slacks in matching if check in slacks)
+                          for check in ("setup", "hold") if any(check in slacks for slacks in matching)}
+            for check in ("setup", "hold"):
+                mine = handoff[name][1][check]
+                theirs = reference[name][1][check]
+                signed = listed.get(check)
+                if mine is None or theirs is None or (direction == "output" and signed is None):
+                    failures.append(f"sdc_check/{corner}/{shown}/{check}: no path "
+                                    f"(hand-off {mine}, reference {theirs}, sign-off {signed})")
+                    gap = None
+                else:
+                    gap = max(abs(mine - other) for other in (theirs, signed) if other is not None)
+                    if gap > SDC_TOLERANCE:
+                        failures.append(f"sdc_check/{corner}/{shown}/{check}: {mine:.2f} ps under the hand-off's "
+                                        f"SDC, {theirs:.2f} ps under sign-off's"
+                                        + (f" ({signed:.2f} ps in sign-off's own timing)" if signed is not None else ""))
+                lines.append(f"{corner:6} {shown[:58]:58} {check:5} {picoseconds(mine)} {picoseconds(theirs)} "
+                             f"{picoseconds(signed)} {picoseconds(gap)}")
+    lines.append("")
+    lines += ["FAIL  " + failure for failure in failures]
+    lines.append(f"{level} SDC against sign-off: " + ("FAIL" if failures else "PASS"))
+    return finish(report_path, lines)
 
 
 # bumps
@@ -1058,6 +1452,7 @@ def main():
     signoff.add_argument("level")
     signoff.add_argument("folder")
     signoff.add_argument("--stamp", required=True)
+    signoff.add_argument("--build", help="the build folder that the run's build/ paths stand for")
 
     lef = commands.add_parser("lef", help="signal pins on the west edge, supplies on M5")
     lef.add_argument("lef")
@@ -1068,6 +1463,33 @@ def main():
     budgets.add_argument("--signoff", required=True)
     budgets.add_argument("--sdc-out", required=True)
     budgets.add_argument("--table-out", required=True)
+    budgets.add_argument("--resolved", required=True, nargs="+", help="one session a corner")
+
+    standalone = commands.add_parser("sdc", help="an SDC with the helper's calls replaced by what they resolved to")
+    standalone.add_argument("level")
+    standalone.add_argument("sdc")
+    standalone.add_argument("--resolved", required=True)
+    standalone.add_argument("--signoff", required=True)
+    standalone.add_argument("--out", required=True)
+    standalone.add_argument("--mode", required=True, choices=("func", "shift"))
+    standalone.add_argument("--note", default="", help="a sentence more for the head")
+    standalone.add_argument("--resolved-sdc", help="the constraints that the session resolved, if not these")
+
+    scan = commands.add_parser("sdc-scan", help="the hand-off's SDCs need no helper and name their reference pins")
+    scan.add_argument("sdcs", nargs="+")
+
+    groups = commands.add_parser("sdc-groups", help="the budgeted port groups of an SDC, for the check sessions")
+    groups.add_argument("sdc")
+    groups.add_argument("--out", required=True)
+
+    check = commands.add_parser("sdc-check", help="port slacks under the hand-off's SDC against sign-off's")
+    check.add_argument("level")
+    check.add_argument("--groups", required=True)
+    check.add_argument("--sessions", required=True)
+    check.add_argument("--sdc", required=True)
+    check.add_argument("--handoff-sdc", required=True)
+    check.add_argument("--signoff", required=True)
+    check.add_argument("--report", required=True)
 
     bumps = commands.add_parser("bumps", help="the cluster's bump feed points as CSV")
     bumps.add_argument("toml")
@@ -1109,12 +1531,23 @@ def main():
     arguments = parser.parse_args()
     try:
         if arguments.command == "signoff":
-            check_signoff(arguments.level, arguments.folder, arguments.stamp)
+            check_signoff(arguments.level, arguments.folder, arguments.stamp, arguments.build)
             return 0
         if arguments.command == "lef":
             return check_lef(arguments.lef, arguments.report)
         if arguments.command == "budgets":
-            return port_budgets(arguments.sdc, arguments.signoff, arguments.sdc_out, arguments.table_out)
+            return port_budgets(arguments.sdc, arguments.signoff, arguments.sdc_out, arguments.table_out,
+                                arguments.resolved)
+        if arguments.command == "sdc":
+            return standalone_sdc(arguments.level, arguments.sdc, arguments.resolved, arguments.signoff,
+                                  arguments.out, arguments.mode, arguments.note, arguments.resolved_sdc)
+        if arguments.command == "sdc-scan":
+            return scan_sdcs(arguments.sdcs)
+        if arguments.command == "sdc-groups":
+            return port_groups(arguments.sdc, arguments.out)
+        if arguments.command == "sdc-check":
+            return sdc_check(arguments.level, arguments.groups, arguments.sessions, arguments.sdc,
+                             arguments.handoff_sdc, arguments.signoff, arguments.report)
         if arguments.command == "bumps":
             return bumps_csv(arguments.toml, arguments.csv)
         if arguments.command == "timing":
