@@ -16,10 +16,14 @@ SIGNOFF_CLUSTER := $(BUILD)/signoff/ncc_cluster
 # A run of the power and IR checks alone (signoff run ... --only power,ir
 # --out FOLDER) can stand in for the IR of the last whole run, for example
 # after the bumps were sized again: make handoff IR_CLUSTER=FOLDER.
+# The build folder that the sign-off runs' build/ paths stand for. A make of
+# another level's hand-off from a folder of links names the real one.
+SIGNOFF_BUILD ?= $(BUILD)
+
 IR_CORE ?= $(SIGNOFF_CORE)
 IR_CLUSTER ?= $(SIGNOFF_CLUSTER)
 
-.PHONY: handoff handoff-selftest handoff-sdc-check risks
+.PHONY: handoff handoff-build handoff-selftest handoff-sdc-check risks
 
 # Sign-off results are read, never made, here.
 $(BUILD)/signoff/%/report.json $(BUILD)/signoff/%/final.v $(BUILD)/signoff/%.spef:
@@ -28,11 +32,11 @@ $(BUILD)/signoff/%/report.json $(BUILD)/signoff/%/final.v $(BUILD)/signoff/%.spe
 # Each level's sign-off run must have judged the layout that is handed off.
 # The stamp holds the run's inputs and changes only with them.
 $(HANDOFF_WORK)/ncc_core.signoff: $(CORE)/final.gds $(SIGNOFF_CORE)/report.json FORCE
-	@python3 $(HANDOFF_SCRIPT) signoff ncc_core $(SIGNOFF_CORE) --stamp $@ --build $(BUILD)
+	@python3 $(HANDOFF_SCRIPT) signoff ncc_core $(SIGNOFF_CORE) --stamp $@ --build $(SIGNOFF_BUILD)
 
 $(HANDOFF_WORK)/ncc_cluster.signoff: $(CLUSTER)/final.gds $(CORE_VIEWS)/ncc_core.lef $(CORE_VIEWS)/ncc_core_slow.lib \
         $(CORE_VIEWS)/ncc_core_typical.lib $(CORE_VIEWS)/ncc_core_fast.lib $(SIGNOFF_CLUSTER)/report.json FORCE
-	@python3 $(HANDOFF_SCRIPT) signoff ncc_cluster $(SIGNOFF_CLUSTER) --stamp $@ --build $(BUILD)
+	@python3 $(HANDOFF_SCRIPT) signoff ncc_cluster $(SIGNOFF_CLUSTER) --stamp $@ --build $(SIGNOFF_BUILD)
 
 # The folders that the reports read, so that naming others remakes them.
 HANDOFF_SOURCES := $(FLAT) $(SIGNOFF_CORE) $(SIGNOFF_CLUSTER) $(IR_CORE) $(IR_CLUSTER)
@@ -240,7 +244,7 @@ $(HANDOFF_REPORTS)/ir.rpt: $(IR_CORE)/report.json $(IR_CLUSTER)/report.json sign
         $(HANDOFF_WORK)/sources $(HANDOFF_WORK)/ncc_core.signoff $(HANDOFF_WORK)/ncc_cluster.signoff $(HANDOFF_SCRIPT)
 	@mkdir -p $(HANDOFF_REPORTS)
 	python3 $(HANDOFF_SCRIPT) ir --core $(IR_CORE) --cluster $(IR_CLUSTER) --bumps signoff/ncc_cluster_bumps.toml \
-	    --report $@ || test $$? -eq 1
+	    --build $(SIGNOFF_BUILD) --report $@ || test $$? -eq 1
 
 # manifest
 # Each line: file|what it is|origin, where the origin is layout:FILE:STAGE_CHECKSUM:TARGET,
@@ -313,7 +317,9 @@ $(RISKS)/core_SS.rpt $(RISKS)/flat_FF.rpt: LAYOUT_LIMIT := 600
 
 risks: $(RISKS)/core_SS.rpt $(RISKS)/flat_FF.rpt
 
-handoff: $(HANDOFF)/MANIFEST.rst
+handoff-build: $(HANDOFF)/MANIFEST.rst
+
+handoff: handoff-build
 
 # The gating checks of the hand-off, each on a bad input
 handoff-selftest:

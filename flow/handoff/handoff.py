@@ -1224,12 +1224,12 @@ def taps_report(flat_dir, def_path, lef_path, log_path, stamp, script, report_pa
 IR_ITEM = re.compile(r"^(-?[\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (.*)$")
 
 
-def ir_drops(folder, level):
+def ir_drops(folder, level, build=None):
     report = read_report(folder, level)
     check = report.get("checks", {}).get("ir")
     if not check or check.get("status") not in ("pass", "fail"):
         raise Failure(f"{folder} has no IR result of {level}" + (f" (status {check.get('status')})" if check else ""))
-    changed = stale_inputs(report, layout_input)
+    changed = stale_inputs(report, layout_input, build)
     if changed:
         raise Failure(f"the IR run in {folder} judged other files than the current ones of {level}: "
                       f"changed since are {', '.join(changed)}")
@@ -1249,12 +1249,12 @@ def ir_drops(folder, level):
     return report, check, drops
 
 
-def ir_report(core_folder, cluster_folder, bumps_toml, report_path):
+def ir_report(core_folder, cluster_folder, bumps_toml, report_path, build=None):
     lines = ["Static IR drop of each rail, at each level from its own sign-off, and their sum", ""]
     failures = []
     levels = {}
     for level, folder in (("ncc_core", core_folder), ("ncc_cluster", cluster_folder)):
-        _, check, drops = ir_drops(folder, level)
+        _, check, drops = ir_drops(folder, level, build)
         levels[level] = drops
         lines.append(f"{level}: {relative(folder)}, " + "; ".join(check.get("notes", [])))
 
@@ -1522,6 +1522,7 @@ def main():
     ir.add_argument("--cluster", required=True)
     ir.add_argument("--bumps", required=True)
     ir.add_argument("--report", required=True)
+    ir.add_argument("--build", help="the build folder that the runs' build/ paths stand for")
 
     listing = commands.add_parser("manifest", help="every hand-off file with its run and commit")
     listing.add_argument("handoff")
@@ -1559,7 +1560,7 @@ def main():
             return taps_report(arguments.flat, arguments.def_file, arguments.lef, arguments.log, arguments.stamp,
                                arguments.script, arguments.report)
         if arguments.command == "ir":
-            return ir_report(arguments.core, arguments.cluster, arguments.bumps, arguments.report)
+            return ir_report(arguments.core, arguments.cluster, arguments.bumps, arguments.report, arguments.build)
         if arguments.command == "manifest":
             return manifest(arguments.handoff, arguments.out, arguments.entries)
     except (Failure, flat_check.Failure, OSError, KeyError, ValueError, tomllib.TOMLDecodeError,
