@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and reported the faults they could show. A second reading
 of the plan added cases R2-1 to R2-5, and the protocol models added M-1 and
-M-2. Each row gives the failing case, its
+M-2. The change of release 1.1 (saturation flags, made as an ECO on the
+released layout) had a review of its own, E-1 to E-5 in the second table. Each row gives the failing case, its
 severity, the fix now in the Interface specification or the design plan, and
 the test or run that covers it. Bench runs are named as ``level:run``.
 
@@ -195,3 +196,76 @@ the test or run that covers it. Bench runs are named as ``level:run``.
      - model/step_protocol.m with EARLY_TICK;
        ncc_cluster:m2_early_tick (no progress for 4,000 cycles after the
        early tick, then a clk reset and a step under the contract)
+
+Release 1.1
+-----------
+
+The change request was read against the requirements, the released
+specification, RTL and flow, and the sign-off command's notes on ECOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - The reference model and bench serve 1.0 and 1.1 alike. The 1.0 bench
+       reads 0x0A as an address with no register after every test, and
+       several tests saturate, so a model that returns flags fails the
+       unchanged 1.0 RTL.
+     - medium
+     - The model and bench changes are a patch in ``eco/`` that only the 1.1
+       sources get; 0x0A leaves the 1.1 bench's list of empty addresses.
+     - 1.0 design and bench runs on the 1.0 sources (release 1.1 run);
+       ncc_core_eco1 and ncc_cluster_eco1 bench runs on the patched copy
+   * - E-2
+     - A clamp in the cycle of the clearing write cannot be aimed at from
+       the ports: the write's cycle follows the ring synchronizer, and the
+       model works on packets.
+     - medium
+     - The specification states the outcome at the ports (a clamp from a
+       packet or mirror word accepted after the write's acknowledge is
+       always reported, earlier ones are free) and that a read and a write
+       offered at the same phase never both miss a clamp. The bench asserts
+       the latter over 16 spike offsets.
+     - ncc_core_eco1:table_reads,sat_priority;
+       ncc_core_eco1:short_reset,sat_clearing; ``make eco1-priority-selftest``
+       (the assertion fails on a copy whose write wins)
+   * - E-3
+     - A copied cone's flop lands on the root clock net at the pin, about
+       250 ps ahead of the other flops at SS, which breaks setup from the
+       accumulate stage and hold into the read path; a tree run instead
+       rebuffers the tree and moves the insertion delay that the spine's
+       leaf chains are balanced to.
+     - high
+     - No tree run. Each new flop hangs on an existing leaf near the core's
+       mean latency, SAT has no enable (no clock gate), and the 1.0 and 1.1
+       latencies are compared before the cluster run.
+     - ncc_core_eco1 frozen (clock tree) and slack; the core ECO's clock
+       report; own checks on the 1.1 build (latency, skew, flat hold)
+   * - E-4
+     - Both released databases are filled, so spares replace filler, which
+       the frozen placement check counts; the incremental router moves
+       neighbours and the spine's clock trunks.
+     - medium
+     - Spares go on filler space and the fillers they replace are listed by
+       the ECO stages. The cluster's tie nets are routed in a copy of the
+       layout in which every other net is special wiring, and the H-tree's
+       layers are frozen.
+     - ncc_cluster_eco1 frozen (netlist, placement, clock tree, M6, M7, V6,
+       V7); ``make eco1-compare-selftest``
+   * - E-5
+     - A clearing write acknowledged just before a short ``rst_n`` is
+       performed again after the reset, as the specification requires, and
+       would erase clamps made after the reset.
+     - medium
+     - A write to SAT in the first 64 cycles after the internal reset ends
+       leaves SAT alone (the window is derived from the ring node's timing
+       in the specification).
+     - ncc_core_eco1:short_reset,sat_clearing (clamps from mirror words just
+       after the release survive the repeated write). The ports show only
+       part of the window's length, see the release 1.1 record.

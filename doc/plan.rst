@@ -612,3 +612,39 @@ sign-off measured their coverage above 90% of lines and branches at both
 levels. A later change to the RTL needs a reason from a report, a review or
 a failing test, which its commit message gives. Coverage runs in CI from the
 freeze on.
+
+Release 1.1 as an ECO
+---------------------
+
+Release 1.1 adds the saturation flags (SAT at core address 0x0A, in the
+Interface specification under Saturation flags) to the released core and
+spare cells to both levels. The released RTL, scripts and layouts stay as
+they are, so ``make`` still rebuilds 1.0, and 1.1 is made from them:
+
+- The RTL and bench changes are patches in ``eco/``, applied to a copy of
+  ``rtl/`` and ``tb/`` under ``build/eco1/src``.
+- The patched copy is synthesized with the 1.0 script. The registers that
+  are new, or whose next state differs from 1.0, get their fan-in cones
+  copied into the routed 1.0 core. A cone stops at every 1.1 net that
+  random simulation of both netlists finds equal to a 1.0 net, or to its
+  complement, so the copy is a few hundred cells and not the whole adder and
+  read multiplexer. Sign-off's equivalence check against the 1.1 netlist is
+  the proof. What no longer drives anything is removed.
+- New cells are placed with every 1.0 cell locked, and only the changed
+  nets are routed again. No tree builder runs, since it would rebuffer the
+  core's tree and move the insertion delay that the spine's leaf chains are
+  balanced to. Each new flop joins an existing clock leaf whose sinks see the
+  clock near the core's mean arrival, and joins a scan chain.
+- About 1% of each level's cells are spare gates and flops (inverters,
+  buffers, NAND2, NOR2, AOI21, OAI21, AO22 for the multiplexer the kit lacks,
+  and flops), in sets with their own tie cell, so that every part of the
+  logic has a set within about 20 um and a later fix of a few gates can be
+  made in metal only. They take the place of fillers. In the cluster their
+  tie nets are routed in a copy of the layout in which every other net is
+  held as special wiring, so the spine's clock nodes, its delay chains and the
+  H-tree on M6 and M7 keep every shape.
+- The core keeps its pins, pin order and outline, so the cluster keeps its
+  layout, H-tree and bumps, and takes the 1.1 core's views.
+- Each level has its own sign-off configuration for 1.1 with the same
+  limits, a frozen table that names what must not change since 1.0, and
+  goals for the cells added and nets routed again.
