@@ -280,7 +280,9 @@ signoff:
 	test -z "$$failed"
 
 # CI: every step runs, and the summary line counts them
-TEST_STEPS := design-core design-cluster stitch-core equiv-core early-core early-cluster check-floorplan check-floorplan-selftest check-slvt own-checks-selftest check-hold-selftest handoff-selftest
+TEST_STEPS := design-core design-cluster design-core-eco1 design-cluster-eco1 stitch-core equiv-core early-core early-cluster \
+    check-floorplan check-floorplan-selftest check-slvt own-checks-selftest check-hold-selftest handoff-selftest \
+    eco1-lef-selftest eco1-compare-selftest eco1-priority-selftest
 
 test:
 	@passed=0; failed=0; \
@@ -432,3 +434,6 @@ own-checks-selftest: check-flat-selftest check-clocks-selftest check-shares-self
 
 # hand-off views and reports
 include flow/handoff/handoff.mk
+
+# release 1.1, an ECO on the released layouts
+include eco/eco1.mk
