@@ -107,9 +107,9 @@ $(eval $(call eco1_view,FF,fast))
 $(ECO1_VIEWS)/ncc_core.lef: $(ECO1_VIEWS)/ncc_core_slow.lib
 	python3 flow/eco1/compare_lef.py $(CORE)/views/ncc_core.lef $@
 
-eco1-lef-selftest: eco1-base
+eco1-lef-selftest:
 	checks/expect_failure.sh 'FAIL pin clk has other shapes' \
-	    python3 flow/eco1/compare_lef.py $(CORE)/views/ncc_core.lef tests/cases/eco1_lef_pin_moved.lef
+	    python3 flow/eco1/compare_lef.py tests/cases/eco1_lef/released.lef tests/cases/eco1_lef/pin_moved.lef
 
 # records
 $(eval $(call eco1_stage,figures,$(ECO1_REPORTS)/final_figures.txt,$(ECO1_CORE)/final.odb,,\
