@@ -32,6 +32,10 @@ ECO1_CLUSTER_CORE_GDS := $(ECO1)/ncc_core/final.gds
 include flow/eco1/core.mk
 include flow/eco1/cluster.mk
 
+# The core's ECO stages run on 8 threads; routing repeats exactly only at a
+# fixed count.
+$(ECO1)/ncc_core/%: LAYOUT_THREADS := 8
+
 $(ECO1)/ncc_cluster/spares.sha256: $(ECO1)/ncc_core/views/ncc_core.lef $(ECO1)/ncc_core/final.gds
 
 # sources and bench of 1.1 beside those of 1.0, for CI

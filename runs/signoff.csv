@@ -18,6 +18,25 @@ ncc_cluster,setup_slack_ns,0.174159
 ncc_cluster,synth_cells,11762
 ncc_cluster,timed_endpoints,18636
 ncc_cluster,wire_length_um,290757
+ncc_cluster_eco1,accumulates_per_engine_cycle,0.9913
+ncc_cluster_eco1,bench_accumulates_per_cycle,3.9652
+ncc_cluster_eco1,bench_cycles,37311
+ncc_cluster_eco1,bench_engines,4
+ncc_cluster_eco1,bench_workload_end_ns,30930
+ncc_cluster_eco1,bench_workload_start_ns,13619
+ncc_cluster_eco1,cell_area_um2,2729.22
+ncc_cluster_eco1,core_area_um2,144419
+ncc_cluster_eco1,die_area_um2,146977
+ncc_cluster_eco1,excepted_endpoints,744
+ncc_cluster_eco1,exceptions,13
+ncc_cluster_eco1,hold_slack_ns,0.012988
+ncc_cluster_eco1,max_delays_ns,11.176
+ncc_cluster_eco1,period_ns,1.176
+ncc_cluster_eco1,power_mw,438.4
+ncc_cluster_eco1,setup_slack_ns,0.174159
+ncc_cluster_eco1,synth_cells,11762
+ncc_cluster_eco1,timed_endpoints,18636
+ncc_cluster_eco1,wire_length_um,290855
 ncc_core,accumulates_per_engine_cycle,1
 ncc_core,bench_accumulates_per_cycle,4
 ncc_core,bench_engines,4
@@ -34,3 +53,19 @@ ncc_core,setup_slack_ns,0.052037
 ncc_core,synth_cells,16489
 ncc_core,timed_endpoints,19138
 ncc_core,wire_length_um,186713
+ncc_core_eco1,accumulates_per_engine_cycle,1
+ncc_core_eco1,bench_accumulates_per_cycle,4
+ncc_core_eco1,bench_engines,4
+ncc_core_eco1,cell_area_um2,3142.27
+ncc_core_eco1,core_area_um2,15365.3
+ncc_core_eco1,die_area_um2,15516
+ncc_core_eco1,excepted_endpoints,1764
+ncc_core_eco1,exceptions,13
+ncc_core_eco1,hold_slack_ns,0.01268
+ncc_core_eco1,max_delays_ns,11.176
+ncc_core_eco1,period_ns,1.176
+ncc_core_eco1,power_mw,54.3081
+ncc_core_eco1,setup_slack_ns,0.011572
+ncc_core_eco1,synth_cells,16613
+ncc_core_eco1,timed_endpoints,19198
+ncc_core_eco1,wire_length_um,190818
