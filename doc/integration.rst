@@ -348,3 +348,28 @@ the cluster 438 mW. On the specification's basis, logic and estimates, that
 is 16.1 mW a core and 132.7 mW the cluster. The IR figures are judged at
 the larger sum, so they are pessimistic for a grid sized on that basis. All
 power figures rest on typical-only SRAM views and are estimates.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the saturation flags (SAT at core address 0x0A, in the
+Interface specification under Saturation flags) and spare cells, as an ECO
+on the 1.0 layouts (``runs/eco1.rst``). For the chip it changes little:
+
+- The core's pins, pin order, outline and LEF are those of 1.0. Its Liberty
+  views are new: the longest clock path inside the core grew by 1.4 ps at SS
+  and 3.8 ps at FF, and the flat figures above hold on the 1.1 build with
+  1.4 ps more latency at the latest flop (568.3 ps at SS, against 595).
+- The cluster keeps its netlist, placement, clock tree, H-tree wires, bumps
+  and SDCs. Its spine holds 25 spare sets, and each core 27 (inverter,
+  buffer, NAND2, NOR2, AOI21, OAI21, AO22 as the multiplexer that the kit
+  lacks, and a flop, with a tie cell that ties every input low). A fix of a
+  few gates can be made in metal only, by rewiring a set near the logic;
+  a spare flop is then joined to a clock leaf near the core's mean arrival.
+  The ECO stages list every set with its place in
+  ``build/eco1/ncc_core/reports/spares.txt`` and
+  ``build/eco1/ncc_cluster/reports/spares.rpt``.
+- ``make handoff`` writes the 1.1 views into ``build/handoff_1_1`` with a
+  manifest of their own, by the same rules as 1.0's.
+- Power is within 0.1% of 1.0's (54.31 mW a core at TT, as sign-off sums
+  it).

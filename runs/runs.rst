@@ -223,3 +223,33 @@ is in the file named in the last column.
      - 0 (308 windows)
      - 2,704
      - signoff.rst
+   * - ncc_core_eco1
+     - before 6a5722a
+     - release 1.1 ECO, full cone copy (1,623 cells) at the centre of their pins; detailed route left 51 violations at one spot, extraction refused the layout
+     - 
+     - 
+     - 
+     - 
+     - 51
+     - 
+     - eco1.rst
+   * - ncc_core_eco1
+     - 6a5722a
+     - ECO with cut points (449 cells), spread and routed; full sign-off on the integration build, SIGNOFF PASS (29 checks)
+     - +11.6 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 78 gcells (1.0: 155)
+     - 0 (36 windows)
+     - 3,142
+     - eco1.rst
+   * - ncc_cluster_eco1
+     - eaed96b
+     - 25 spare sets, tie nets routed with every released net held; full sign-off, SIGNOFF PASS (30 checks); own checks on the 1.1 build pass
+     - +174.2 (sign-off)
+     - 0
+     - +13.0 (sign-off)
+     - 
+     - 0 (308 windows)
+     - 2,729
+     - eco1.rst
