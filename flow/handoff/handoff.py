@@ -514,9 +514,14 @@ def standalone_head(level, sdc_path, corner, resolved, report, signoff, note="")
     """Comment lines that name the corner, the layout and the sign-off run behind the reference pins, with their
     arrivals."""
     inputs = report.get("inputs", {})
-    layout = [f"{inputs[path][:12]} ({os.path.basename(path)})" for path in (f"build/{level}/final.def",
-                                                                            f"build/{level}/final.gds")
-              if path in inputs]
+    # The layout is the final DEF beside the level's GDS. An ECO's run also
+    # reads the DEF that its frozen checks start from, in another folder.
+    gds = [path for path in inputs if path.startswith("build/") and path.endswith(f"/{level}/final.gds")]
+    layout = []
+    if len(gds) == 1:
+        folder = os.path.dirname(gds[0])
+        layout = [f"{inputs[path][:12]} ({os.path.basename(path)})" for path in (f"{folder}/final.def", gds[0])
+                  if path in inputs]
     if len(layout) != 2:
         raise Failure(f"the sign-off report in {signoff} does not record the final DEF and GDS of {level}")
     text = (f"Constraints for the {corner} corner. Written by make handoff from {relative(sdc_path)} for the layout "
