@@ -307,11 +307,12 @@ $(RISKS)/core_SS_congestion.rpt: $(RISKS)/core_SS.rpt
 
 $(RISKS)/core_SS.rpt: $(CORE)/final.odb $(wildcard $(SIGNOFF_CORE)/parasitics/SS.spef) flow/handoff/risks.tcl
 	@mkdir -p $(RISKS) $(RISKS_LOGS)
-	PART=core OUT=$@ $(call layout,flow/handoff/risks.tcl,$(RISKS_LOGS)/core_SS.log)
+	PART=core OUT=$@ IN_DB=$(CORE)/final.odb $(if $(wildcard $(SIGNOFF_CORE)/parasitics/SS.spef),SPEF=$(SIGNOFF_CORE)/parasitics/SS.spef) \
+	    $(call layout,flow/handoff/risks.tcl,$(RISKS_LOGS)/core_SS.log)
 
 $(RISKS)/flat_FF.rpt: $(FLAT)/func_FF.txt flow/handoff/risks.tcl
 	@mkdir -p $(RISKS) $(RISKS_LOGS)
-	PART=flat OUT=$@ $(call layout,flow/handoff/risks.tcl,$(RISKS_LOGS)/flat_FF.log)
+	PART=flat OUT=$@ FLAT_TIMING=$(FLAT)/func_FF.txt $(call layout,flow/handoff/risks.tcl,$(RISKS_LOGS)/flat_FF.log)
 
 $(RISKS)/core_SS.rpt $(RISKS)/flat_FF.rpt: LAYOUT_LIMIT := 600
 
