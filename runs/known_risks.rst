@@ -104,3 +104,20 @@ why that pair gets less pessimism back; it still has 60 ps. The merge's
 registers share the row node with their core and hold 37 ps. No pair is
 near zero, and every one is held by the flat check of each ``make
 signoff``.
+
+Release 1.1
+-----------
+
+The 1.1 hand-off measures the same risks on the 1.1 layouts
+(``build/handoff_1_1/reports/risks``, integration build of the 1.1 ECO,
+``runs/eco1.rst``). The core's worst setup path at SS now ends at a new SAT
+flop: the weight bank's read data runs through the shared accumulate adder
+into the overflow test of ``u_regs.sat_accumulate[3]`` with +10.8 ps, and
+the sweep's clamp logic into ``u_regs.sat_sweep`` follows from +16.3 ps.
+Among the 20 worst paths, 4 end at the SAT flops and 16 at the engines'
+state words and update pipeline. The worst of those, into
+``g_engine[3].u_engine.sw_word[24]`` at +45.4 ps, was not among 1.0's 20
+worst (+51.1 ps and above), so the new loads on the shared adder slowed it;
+the next ones stand within 1 ps of 1.0's. A
+later change of the accumulate stage or of the weight bank's placement meets
+the SAT paths first. The flat hold pairs at FF are those of 1.0 within 0.1 ps.
