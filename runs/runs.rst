@@ -253,3 +253,13 @@ is in the file named in the last column.
      - 0 (308 windows)
      - 2,729
      - eco1.rst
+   * - both levels, 1.0 and 1.1
+     - ee83d17
+     - release 1.1 run from a clean checkout: ``make signoff`` and ``make signoff-eco1`` with the release bars, SIGNOFF PASS at ncc_core, ncc_cluster, ncc_core_eco1 and ncc_cluster_eco1, every own check passes on both builds; ``make handoff`` of both
+     - +52.0, +174.2; +11.6, +174.2 (sign-off)
+     - 0
+     - +11.7, +13.0; +12.7, +13.0 (sign-off)
+     - 
+     - 0
+     - 3,055, 2,704; 3,142, 2,729
+     - release_1_1.rst
