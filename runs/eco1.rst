@@ -144,6 +144,28 @@ comparison of the released and the new DEF:
 The cluster takes the 1.1 core's views and GDS; the core's LEF is the same
 as 1.0's in every pin, pin order and outline (``flow/eco1/compare_lef.py``).
 
+.. list-table:: Cluster, 1.0 and 1.1 (sign-off)
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - setup slack, hold slack
+     - +174.2 ps, +13.0 ps
+     - +174.2 ps, +13.0 ps
+   * - static IR drop VDD / VSS
+     - 1.13% / 1.15%
+     - 1.13% / 1.15%
+   * - clock slew at TT
+     - 27.1 ps
+     - 27.1 ps
+   * - DRC (deck, 308 windows)
+     - 0
+     - 0
+   * - power of the workload at TT (estimate)
+     - 438.3 mW
+     - 438.4 mW
+
 Sign-off
 --------
 
@@ -213,6 +235,21 @@ their sign-off runs, with the four-state runs on the patched RTL. All pass.
    * - four-state runs
      - pass
      - pass, on the patched RTL
+
+Bench and mutants
+-----------------
+
+The 1.1 bench (``eco/ncc_core_sat_bench.patch``) adds the runs
+``sat_clamps``, ``sat_clearing`` and ``sat_priority`` to three runs of 1.0's,
+so the core keeps twelve runs. On the patched sources the core's bench,
+coverage (99.7% of lines, 99.5% of branches) and mutants (29 of 30, 20 of
+20) pass, and so do the cluster's. Sign-off's default draw put two mutants
+into the new logic, both caught. Draws with seeds 2 to 7 put eight more
+there; the first version of the bench missed one (a bit of the i16 clamp
+test stuck at 0), and cases with I just past the limit at each shift from 0
+to 7 now catch it, so all ten are caught. A copy of the RTL in which the
+clearing write wins over a clamp in its own cycle fails ``sat_priority``
+(``make eco1-priority-selftest``, in CI).
 
 What was not checked
 --------------------
