@@ -53,7 +53,8 @@ of the new cells alone at a density of 0.65, with every 1.0 cell locked.
      - 20,384, 3,142.3 um2
    * - setup slack, worst of all modes and corners
      - +52.0 ps
-     - +11.6 ps (SS, into ``u_regs.sat_sweep[3]``)
+     - +11.6 ps (SS, weight bank 3's read data into
+       ``u_regs.sat_accumulate[3]``)
    * - worst setup path from the weight bank's read data at SS (ECO stage's timing)
      - +45.7 ps, into ``g_engine[3].u_engine.sw_word[43]``
      - +6.7 ps, into ``u_regs.sat_accumulate[3]``
@@ -81,7 +82,8 @@ of the new cells alone at a density of 0.65, with every 1.0 cell locked.
 
 The new paths share the 1.0 accumulate adder up to its carry out and add
 the overflow test, so the weight bank's path into ``sat_accumulate`` has
-6.7 ps left at SS where the 1.0 path into the state word had 45.7 ps. Loads
+6.7 ps left at SS by the ECO stage's timing (11.6 ps by sign-off's), where
+the 1.0 path into the state word had 45.7 ps. Loads
 of new cells on a 1.0 net whose driver had under 40 ps of setup slack, or
 stood more than 15 um away, hang behind a BUFx2 beside the driver (46 such
 buffers); without them one engine's accumulate path missed by 15 ps.
