@@ -852,11 +852,13 @@ returns 0.
      - counter
      - spikes whose tag did not match
    * - 0x0A
-     - SAT (release 1.1)
-     - sticky
+     - SAT (release 1.1, clearing changed in 1.2)
+     - sticky, write one to clear
      - [N-1:0] accumulate clamped in engine e, [8+N-1:8] fire sweep clamped
-       in engine e, the rest 0. Cleared by a write of any value and by a clk
-       reset. See Saturation flags below. Release 1.0 has no register here.
+       in engine e, the rest 0. A write clears the bits that are 1 in its data
+       (release 1.2; in release 1.1 a write of any value clears every bit); a
+       clk reset clears all. See Saturation flags below. Release 1.0 has no
+       register here.
    * - 0x10
      - KSQ
      - RW
@@ -908,8 +910,9 @@ returns 0.
 Saturation flags (release 1.1)
 ------------------------------
 
-This section is new in release 1.1. In release 1.0, address 0x0A has no
-register: a read returns 0 and a write is acknowledged and changes nothing.
+This section is new in release 1.1, and its clearing rule changed in release
+1.2 (marked below). In release 1.0, address 0x0A has no register: a read
+returns 0 and a write is acknowledged and changes nothing.
 
 SAT tells the host that a neuron's current or potential clamped, so that
 weights and thresholds can be scaled down. Each bit is set by an event in one
@@ -937,21 +940,40 @@ A sum that lands exactly on a limit is not a clamp. For example, with I at
 weight of 16 clamps I to 2^23 - 1 and sets bit e. A neuron whose model is off
 never sets a bit, whatever its fields hold.
 
-Clearing
-  A write of any value to 0x0A clears every bit, and so does a reset of the
-  clk domain. A ring reset leaves SAT as it is. No port shows the clk cycle in
-  which a write is performed, so the outcome is stated at the ports: a clamp
-  caused by a packet accepted at ``ev_in`` (a spike, or the tick that starts
-  the sweep) or by a word taken at ``mir_rx`` after the clearing write's
-  acknowledge has left ``ring_out`` is always seen in a later read. For
-  packets and words accepted before that, whether the write clears their
-  clamp is free. Inside the core, a clamp in the same cycle as the write
-  wins, so the bit stays set, while a read returns the clamps made before
-  the cycle in which it is performed. No clamp is therefore lost between a
-  read and a write: a read and a clearing write offered to the ring at the
-  same times, relative to both clocks and from the same state, are performed
-  in the same ``clk`` cycle, and every clamp that the read does not show is
-  still set after the write.
+Clearing (changed in release 1.2)
+  SAT is write one to clear. A write to 0x0A clears exactly the bits that
+  are 1 in its data; a bit whose data bit is 0 keeps its value, so a write of
+  0 clears nothing. Ones written to the bits of absent engines and to the
+  reserved bits change nothing (those bits read 0 all the same). A reset of
+  the clk domain clears every bit; a ring reset leaves SAT as it is. The
+  other registers do not change: a write of any value to a counter still
+  clears it.
+
+  The host reads SAT and writes back the value that it read. A clamp in a bit
+  that the read returned as 0 is therefore never cleared by that write and is
+  always seen in a later read, whatever the time between the read and the
+  write-back. A bit that the read returned as 1 is cleared by the write-back;
+  a clamp in that bit between the read and the write-back joins the one
+  already reported.
+
+  Release 1.1 clears every bit on a write of any value. There, a clamp made
+  after a read is performed and before the clearing write is performed is
+  cleared without ever being read, since the host sends the read and the
+  write as two ring frames and they are never performed in one clk cycle.
+
+Clearing at the ports
+  No port shows the clk cycle in which a write is performed, so the outcome
+  is stated at the ports: in a bit that a write clears, a clamp caused by a
+  packet accepted at ``ev_in`` (a spike, or the tick that starts the sweep)
+  or by a word taken at ``mir_rx`` after the write's acknowledge has left
+  ``ring_out`` is always seen in a later read. For packets and words
+  accepted before that, whether the write clears their clamp is free. Inside
+  the core, a clamp in the same cycle as the write wins in a bit being
+  cleared, so the bit stays set, while a read returns the clamps made before
+  the cycle in which it is performed. A read and a write of ones offered to
+  the ring at the same times, relative to both clocks and from the same
+  state, are performed in the same ``clk`` cycle, and every clamp that the
+  read does not show is still set after the write, in every bit.
 
 Clearing writes around a clk reset
   A ring node performs a write again after a clk reset in two cases (see
@@ -966,12 +988,18 @@ Clearing writes around a clk reset
   more ``ring_clk`` cycle and up to four ``clk`` cycles to be performed. That
   is at most 16 + 4 + 3 x 4.25 = 33 ``clk`` cycles after the internal reset
   ends. A write to SAT performed in the first 64 ``clk`` cycles after the
-  internal reset ends therefore leaves SAT unchanged, which covers both cases
-  with a margin of about two. A new frame can also be performed inside that
-  window; it is acknowledged as usual and leaves SAT unchanged, which the
-  rule above allows, since every clamp then in SAT comes from a packet
-  accepted before its acknowledge. After the window, SAT reads only clamps
-  made after the reset.
+  internal reset ends therefore leaves SAT unchanged, whatever its data,
+  which covers both cases with a margin of about two. A new frame can also be
+  performed inside that window; it is acknowledged as usual and leaves SAT
+  unchanged, which the rule above allows, since every clamp then in SAT
+  comes from a packet accepted before its acknowledge. After the window, SAT
+  reads only clamps made after the reset.
+
+  Edge case (release 1.2): a write-back that spans a clk reset, that is, a
+  read before the reset and the write of its value performed after the
+  window, clears the post-reset clamps in the bits that the earlier read
+  returned as 1. Clamps in the bits that it returned as 0 are kept. The host
+  that resets the clk domain reads SAT again before writing it back.
 
 Where requests meet
 -------------------
@@ -1015,8 +1043,21 @@ Where requests meet
      - performed once after the reset ends
    * - a ring write and a ring reset
      - performed or not, order free; never with other data
-   * - a write to SAT and a clamp (release 1.1)
-     - a clamp from a packet or mirror word accepted after the write's
-       acknowledge is kept; earlier ones are kept or cleared, order free
-   * - a write to SAT performed again after a clk reset (release 1.1)
-     - SAT unchanged (the reset has cleared it)
+   * - a write to SAT and a clamp (release 1.1; per bit in 1.2)
+     - in a bit that the write clears (release 1.1: every bit), a clamp from
+       a packet or mirror word accepted after the write's acknowledge is
+       kept, earlier ones are kept or cleared, order free; in a bit whose
+       data bit is 0 (release 1.2) every clamp is kept
+   * - a read of SAT, a clamp, then the write-back of the read value
+       (release 1.2)
+     - the clamp is kept in every bit that the read returned as 0 (release
+       1.1: cleared if the write is performed after it)
+   * - a write to SAT in the same clk cycle as a clamp in a bit it clears
+     - the clamp wins; the bit stays set
+   * - a write to SAT performed within 64 clk cycles after a clk reset
+       (release 1.1), such as one performed again after the reset
+     - SAT unchanged, whatever the data (the reset has cleared it)
+   * - a write-back of SAT spanning a clk reset, performed after the window
+       (release 1.2)
+     - clears post-reset clamps in the bits that the earlier read returned
+       as 1; keeps the others
