@@ -437,3 +437,5 @@ include flow/handoff/handoff.mk
 
 # release 1.1, an ECO on the released layouts
 include eco/eco1.mk
+# release 1.2, a metal-only ECO on the 1.1 core
+include eco/eco2.mk
