@@ -279,19 +279,30 @@ signoff:
 	echo "== signoff $$(date -u +%H:%M:%S): $${failed:-no step} failed"; \
 	test -z "$$failed"
 
-# CI: every step runs, and the summary line counts them
+# CI: every step runs, and the summary line counts them. Steps run side by
+# side in one make, so that what several share is built once; each step's
+# output is printed whole when it ends.
 TEST_STEPS := design-core design-cluster design-core-eco1 design-cluster-eco1 stitch-core equiv-core early-core early-cluster \
     check-floorplan check-floorplan-selftest check-slvt own-checks-selftest check-hold-selftest handoff-selftest \
     eco1-lef-selftest eco1-compare-selftest eco1-priority-selftest
+TEST_JOBS := 4
+TEST_RESULTS := $(BUILD)/test
 
 test:
+	@rm -rf $(TEST_RESULTS)
+	@mkdir -p $(TEST_RESULTS)
+	@echo "== test $$(date -u +%H:%M:%S), $(words $(TEST_STEPS)) steps, $(TEST_JOBS) at a time"
+	@$(MAKE) --no-print-directory -k -j$(TEST_JOBS) --output-sync=target $(TEST_STEPS:%=$(TEST_RESULTS)/%.passed) || true
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	    if test -f $(TEST_RESULTS)/$$step.passed; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "== test $$(date -u +%H:%M:%S): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+$(TEST_RESULTS)/%.passed: %
+	@echo "== $* passed $$(date -u +%H:%M:%S)"
+	@touch $@
 
 ifeq ($(wildcard model/model.mk),)
 .PHONY: model
