@@ -47,7 +47,8 @@ of the new cells alone at a density of 0.65, with every 1.0 cell locked.
      - 762, 0, 0, 0
    * - nets with other wiring (sign-off's count)
      -
-     - 2,387 (1,783 released nets moved aside, 653 new nets by the DEF comparison)
+     - 2,387 (1,783 released nets with other wiring and 604 new nets with
+       wiring; see the note below the table)
    * - placed cells (sign-off), cell area
      - 19,622, 3,054.7 um2
      - 20,384, 3,142.3 um2
@@ -197,12 +198,33 @@ cell, and an entry for them failed as matching no change.
      - netlist, placement, clock tree, M6, M7, V6, V7: 0 changes
      - cells_added 225 (at most 225), nets_rerouted 25 (at most 25)
 
-The goals were set before the runs. The core's first bars (2,300 cells,
-2,800 nets) came from the plan of the full copy before any layout run; the
-cells bar was lowered to 900 once the smaller copy was placed. A bar of
-1,125 nets set then counted only the nets routed anew, while sign-off counts
-every net whose wiring differs, so the nets bar stays at 2,800. The
-cluster's bars are its plan of 25 sets of nine cells and one tie net each.
+The core's first bars (2,300 cells, 2,800 nets) came from the plan of the
+full copy before any layout run. The cells bar was then lowered to 900 after
+the smaller copy had been placed, before the sign-off run. That was wrong in
+method, even though the bar only became tighter: a goal is the plan's figure,
+committed before the layout run that it judges, and a miss is recorded as a
+miss with its cause. Against the plan's 2,300 the 1.1 core added 762 cells.
+A bar of 1,125 nets set at the same time counted only the nets routed anew,
+while sign-off counts every net whose wiring differs, so the nets bar stayed
+at 2,800. From release 1.2 on, each bar is committed with its basis before
+the route run. The cluster's bars are its plan of 25 sets of nine cells and
+one tie net each.
+
+The nets figure
+  Sign-off's 2,387 is the right count of nets whose wiring differs. The DEF
+  comparison of the ECO stage (reports/cells_changed.txt) gives 1,783 1.0
+  nets with other wiring and 653 new nets, 2,436 together, but 49 of the new
+  nets have a single pin and no wiring: 47 unused SN outputs of the copied
+  adder cells and the outputs of two scan link buffers (below). Sign-off
+  counts a new net only where it has wiring, 1,783 + 604 = 2,387.
+
+Scan link buffers left open
+  Two of the 15 scan link buffers, ``eco1_scan_450`` and ``eco1_scan_454``,
+  drive nothing. Each was placed for a new flop that went into a chain after
+  an existing flop, and a second new flop was then put between that same
+  flop and the first one, with a link of its own. The chains are whole (8
+  and 70 chains shift in the own checks), and the two buffers only load
+  ``_01187_`` and ``_01371_``. They are free BUFx2 cells for a later fix.
 
 Own checks on the 1.1 build
 ---------------------------
