@@ -37,6 +37,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The patch's 23 nets (8 spare outputs, the two clear nets that leave SAT
+# gate inputs and feed spares, 8 write-data nets and 5 tie nets of the spare
+# sets used), and at most 30 neighbours that the router may release
+[[goal]]
+figure = "nets_rerouted"
+max = 53
+
 [[mode]]
 name = "func"
 sdc = ["sdc/ncc_core.sdc"]
