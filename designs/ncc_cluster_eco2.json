@@ -46,7 +46,7 @@
       "+test=workload",
       "+test=unicast",
       "+test=multicast",
-      "+test=saturate",
+      "+test=saturate,sat_flags",
       "+test=read_walk",
       "+test=mirror",
       "+test=ring_reset",

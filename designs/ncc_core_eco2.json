@@ -16,13 +16,13 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=fanin",
+      "+test=fanin,sat_writeback",
       "+test=neuron_models",
-      "+test=forwarding",
+      "+test=forwarding,sat_window",
       "+test=table_reads,sat_priority",
       "+test=mirror_credits",
       "+test=ring_resets",
-      "+test=table_writes",
+      "+test=table_writes,sat_w1c",
       "+test=write_halves,sat_clamps",
       "+test=short_reset,sat_clearing",
       "+test=step_protocol",

@@ -8,7 +8,7 @@
 
 ECO2 := $(BUILD)/eco2
 ECO2_SOURCES := $(ECO2)/src
-ECO2_PATCHES := $(ECO1_PATCHES) eco/ncc_core_sat_w1c_rtl.patch
+ECO2_PATCHES := $(ECO1_PATCHES) eco/ncc_core_sat_w1c_rtl.patch eco/ncc_core_sat_w1c_bench.patch
 ECO2_RTL := $(ECO2_SOURCES)/rtl
 
 .PHONY: eco2-sources
@@ -34,3 +34,4 @@ design-cluster-eco2: eco2-sources
 	signoff run signoff/ncc_cluster_eco2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ncc_cluster_eco2.design
 
 .PHONY: design-core-eco2 design-cluster-eco2
+include eco/eco2_bench.mk
