@@ -35,3 +35,6 @@ design-cluster-eco2: eco2-sources
 
 .PHONY: design-core-eco2 design-cluster-eco2
 include eco/eco2_bench.mk
+
+include flow/eco2/core.mk
+$(ECO2)/ncc_core/%: LAYOUT_THREADS := 8
