@@ -38,3 +38,4 @@ include eco/eco2_bench.mk
 
 include flow/eco2/core.mk
 $(ECO2)/ncc_core/%: LAYOUT_THREADS := 8
+include flow/eco2/maps.mk
