@@ -6,7 +6,10 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it and reported the faults they could show. A second reading
 of the plan added cases R2-1 to R2-5, and the protocol models added M-1 and
 M-2. The change of release 1.1 (saturation flags, made as an ECO on the
-released layout) had a review of its own, E-1 to E-5 in the second table. Each row gives the failing case, its
+released layout) had a review of its own, E-1 to E-5 in the second table.
+Release 1.2 has two more tables: R4-1 to R4-4 from the review of release
+1.1, and M-1 to M-4 from the review of the 1.2 change (numbered apart from
+the protocol models' M-1 and M-2). Each row gives the failing case, its
 severity, the fix now in the Interface specification or the design plan, and
 the test or run that covers it. Bench runs are named as ``level:run``.
 
@@ -269,3 +272,114 @@ specification, RTL and flow, and the sign-off command's notes on ECOs.
      - ncc_core_eco1:short_reset,sat_clearing (clamps from mirror words just
        after the release survive the repeated write). The ports show only
        part of the window's length, see the release 1.1 record.
+
+Release 1.2
+-----------
+
+Release 1.1 was reviewed once it was signed off, and the four findings
+below are fixed in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - No committed picture shows a 1.1 layout, so the ECO's cells and the
+       spare sets cannot be seen.
+     - low
+     - Pictures of the 1.1 and 1.2 cores with the ECO's cells and every
+       spare set marked, free and used told apart, and of the spine with
+       its sets, made by a script from the databases. The README names the
+       release of its picture.
+     - ``runs/ncc_core_1_1_spares.png``, ``runs/ncc_core_1_2_spares.png``,
+       ``runs/ncc_cluster_spine_spares.png``
+   * - R4-2
+     - The 1.1 core's cells bar was lowered from 2,300 to 900 after the
+       copy had been placed. A bar moved after the run that it judges shows
+       nothing.
+     - medium
+     - A goal is the plan's figure, committed before the layout run that it
+       judges, and a miss is recorded as a miss. The 1.2 bars (no cell
+       added, removed, resized or moved; nets at most the patch's 23 plus
+       30 neighbours) were committed before the route run.
+     - commit history of the 1.2 configurations; the 1.1 record states the
+       change of bar
+   * - R4-3
+     - The 1.1 bench cannot tell a window of 33 to 63 cycles after a clk
+       reset from one of 64: its SAT writes are performed about 9 cycles
+       after the reset or after 72 or more.
+     - medium
+     - A case at the ports: clamps by mirror words and a sweep right after
+       ``rst_n`` rises, then a read and a write of ones offered with the
+       same timing, bounded from the ports to 39 to 59 cycles after the
+       internal reset ends. SAT must keep every bit, and a later write must
+       clear.
+     - ncc_core_eco2:forwarding,sat_window; ``make eco2-window-selftest``
+       (fails on a copy with a 32-cycle window). A window of 50 to 63
+       cycles is still not caught.
+   * - R4-4
+     - The 1.1 record gave 2,387 rerouted nets as 1,783 moved plus 653 new,
+       which is 2,436.
+     - low
+     - Sign-off's 2,387 is right: it counts a new net only where it has
+       wiring, and 49 of the 653 new nets have a single pin (47 unused adder
+       outputs and two scan link buffers left open). The record now says so.
+     - the release 1.1 ECO record
+
+The change of release 1.2 was read against the specification, the 1.1
+bench and flow, and the sign-off command's notes on metal-only fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-1
+     - The simplest test of the window looks inside the design (the count
+       of cycles after the reset, or the clear strobe), which the bench may
+       not do, and a window test timed from the design's own reset is blind
+       to the ring node's delays.
+     - medium
+     - The window case times its frames from ``rst_n`` at the ports and
+       bounds, from the ports, when each write is performed; it fails if a
+       bound leaves 34 to 62 cycles.
+     - ncc_core_eco2:forwarding,sat_window; ``make eco2-window-selftest``
+   * - M-2
+     - How many neighbours the router moves is known only after routing, so
+       a nets bar set from the routed result would be set after the run it
+       judges.
+     - medium
+     - The bar is the patch's planned count plus 30 released neighbours,
+       committed before the route run, and the route stage fails if it
+       would need to release more than 30.
+     - ncc_core_eco2 goals; the route stage's report
+   * - M-3
+     - The 1.1 write-wins copy no longer applies to the 1.2 lines, and on
+       them a copy where the write wins in every bit would not test the
+       per-bit rule.
+     - low
+     - A new copy against the 1.2 lines, in which the clamp loses only in
+       the bits being cleared, on the per-bit priority case. The 1.1 copy
+       stays with the 1.1 sources.
+     - ``make eco2-priority-selftest``; ``make eco1-priority-selftest``
+   * - M-4
+     - The clear now reads the write data, which the ring node launches in
+       ``ring_clk`` under a maximum delay with no hold check. Such paths and
+       the clk legs of the clear are never among the worst paths that the
+       timing reports list.
+     - medium
+     - The ECO's timing report names each leg: the clear's clk paths
+       (setup at SS, hold at FF) and the write data from ``cross_data``
+       against the 1176 ps bound, before and after, and the crossings
+       report is read for the eight SAT flops as qualified destinations of
+       ``cross_data``.
+     - the release 1.2 ECO record; ncc_core_eco2 crossings

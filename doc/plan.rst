@@ -648,3 +648,33 @@ they are, so ``make`` still rebuilds 1.0, and 1.1 is made from them:
 - Each level has its own sign-off configuration for 1.1 with the same
   limits, a frozen table that names what must not change since 1.0, and
   goals for the cells added and nets routed again.
+
+Release 1.2 as a metal-only ECO
+-------------------------------
+
+Release 1.2 makes SAT write one to clear (Interface specification, Saturation
+flags). It is the block's first change made in metal and vias alone: every
+cell of the 1.1 core stays where it is and of its size, filler included, and
+the 1.1 spares do the new work.
+
+- The 1.2 RTL and bench changes are a second set of patches in ``eco/``,
+  applied after those of 1.1, so that the 1.0 and 1.1 benches still run
+  unchanged on their own sources.
+- The 1.2 copy is synthesized with the 1.0 script and compared cone by cone
+  with the 1.1 netlist. Only the next state of the eight SAT flops may
+  differ. Each takes the clear through one spare gate that also reads its
+  write-data bit. Random simulation of the 1.1 layout netlist finds the
+  nets to tap, and the spares are chosen by their distance to those nets
+  and to the pin they drive. A gate with an input left tied may serve as a
+  smaller function (an OAI21 as a NAND2, an AO22 as an AND2).
+- Only the nets whose connections change are routed, in a copy of the layout
+  where every other net is special wiring. The bar for the nets that change
+  is the patch's count plus 30 released neighbours, committed before the
+  route run, and the route stage stops if it would need more.
+- Pins, pin order and outline stay, so the cluster keeps its 1.1 layout
+  unchanged and takes the 1.2 core's views and GDS. A layer-by-layer
+  comparison of the 1.1 and 1.2 GDS files gives the masks that differ, and
+  it fails if any base layer does.
+- A spare map of both levels, written from the databases, lists every set
+  and whether each spare is free or used, so that the next fix starts from
+  it.
