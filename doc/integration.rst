@@ -373,3 +373,23 @@ on the 1.0 layouts (``runs/eco1.rst``). For the chip it changes little:
   manifest of their own, by the same rules as 1.0's.
 - Power is within 0.1% of 1.0's (54.31 mW a core at TT, as sign-off sums
   it).
+
+Release 1.2
+-----------
+
+Release 1.2 makes SAT write one to clear (Interface specification,
+Saturation flags): a write clears only the bits that are 1 in its data, so
+the host writes back the value that it read. The change was made in metal
+and vias alone, on the 1.1 core's spares (``runs/eco2.rst``):
+
+- Every cell of the 1.1 core, filler included, is where it was and of the
+  same size. The core's pins, pin order, outline and LEF are those of 1.1,
+  and its Liberty views are new. The cluster's own layout, H-tree, bumps
+  and SDCs are those of 1.1, streamed with the 1.2 core.
+- The GDS layers that differ from 1.1 are V1, M2, V2, M3, V3, M4, V4 and
+  M5, at both levels and only inside the core (mask list in the 1.2
+  hand-off). A re-spin from 1.1 needs those eight masks.
+- ``make handoff`` writes the 1.2 views into ``build/handoff_1_2``, with
+  the spare maps of both levels (every set, its place and each spare free
+  or used and for what) and the mask lists. The next fix starts from the
+  spare maps.

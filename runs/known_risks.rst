@@ -121,3 +121,40 @@ worst (+51.1 ps and above), so the new loads on the shared adder slowed it;
 the next ones stand within 1 ps of 1.0's. A
 later change of the accumulate stage or of the weight bank's placement meets
 the SAT paths first. The flat hold pairs at FF are those of 1.0 within 0.1 ps.
+
+Release 1.2
+-----------
+
+Release 1.2 used eight of the core's 216 spares and none of the spine's
+(spare maps ``ncc_core_1_2.spares`` and ``ncc_cluster_1_2.spares`` in the
+1.2 hand-off, written by ``flow/eco2/spare_map.py`` from the 1.2 layouts).
+
+.. list-table:: Spares left in each core after 1.2
+   :header-rows: 1
+
+   * - kind
+     - free of 27
+   * - INVx2, BUFx2, AOI21x1, DFFHQNx1
+     - 27 each
+   * - NOR2x1, OAI21x1
+     - 26 each
+   * - NAND2x1
+     - 25
+   * - AO22x1
+     - 23
+
+Sets 2, 6, 7, 8 and 17, in the middle of the core near the register file
+and the engines' SAT logic, hold the used spares, and set 7 has five left.
+The spine keeps all 200 of its spares in 25 sets. Two 1.1 scan link
+buffers, ``eco1_scan_450`` and ``eco1_scan_454``, drive nothing and can
+serve as two more BUFx2.
+
+The change leaves three things nearer their limits. The clear net
+``eco1_net3502`` now has the core's worst slew, 282.8 ps at SS against the
+320 ps limit, since it now feeds seven spares in place of five SAT gate
+pins. A further load on it wants a spare buffer first. The routing around sets 6 and 7 is
+crowded: two neighbours that the 1.2 route released detour (28.7 to
+117.2 um and 41.8 to 131.7 um), and a later fix there may need to release
+more than the 1.2 bar allows. The setup path from the weight bank into
+``u_regs.sat_accumulate[3]`` stays the core's worst at +11.2 ps by
+sign-off (+11.6 ps in 1.1).
