@@ -285,7 +285,7 @@ signoff:
 TEST_STEPS := design-cluster design-cluster-eco1 design-cluster-eco2 design-core design-core-eco1 design-core-eco2 \
     stitch-core equiv-core early-core early-cluster check-floorplan check-floorplan-selftest check-slvt \
     own-checks-selftest check-hold-selftest handoff-selftest eco1-lef-selftest eco1-compare-selftest eco1-priority-selftest \
-    eco2-writeback-selftest eco2-priority-selftest eco2-window-selftest eco2-compare-selftest eco2-masks-selftest
+    eco2-writeback-selftest eco2-priority-selftest eco2-window-selftest eco2-compare-selftest eco2-masks-selftest eco2-cluster-selftest
 TEST_JOBS := 4
 TEST_RESULTS := $(BUILD)/test
 

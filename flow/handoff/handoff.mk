@@ -56,6 +56,18 @@ HANDOFF_COPIES := \
     $(foreach corner,SS TT FF,$(HANDOFF_CLUSTER)/ncc_cluster_$(corner).spef=$(SIGNOFF_CLUSTER)/parasitics/$(corner).spef) \
     $(HANDOFF_CLUSTER)/htree.tcl=flow/cluster/htree.tcl
 
+# An ECO's hand-off also carries the spare maps (LEVEL_RELEASE.spares) and
+# mask lists (LEVEL.masks) of its release, each in its level's folder. The
+# make of the release names them and the targets that write them.
+HANDOFF_SPARE_MAPS ?=
+HANDOFF_MASK_LISTS ?=
+HANDOFF_SPARE_MAPS_TARGET ?=
+HANDOFF_MASK_LISTS_TARGET ?=
+handoff_level = $(if $(filter ncc_cluster%,$(notdir $(1))),ncc_cluster,ncc_core)
+handoff_eco_name = $(call handoff_level,$(1))/$(notdir $(1))
+HANDOFF_ECO_FILES := $(foreach file,$(HANDOFF_SPARE_MAPS) $(HANDOFF_MASK_LISTS),$(HANDOFF)/$(call handoff_eco_name,$(file)))
+HANDOFF_COPIES += $(foreach file,$(HANDOFF_SPARE_MAPS) $(HANDOFF_MASK_LISTS),$(HANDOFF)/$(call handoff_eco_name,$(file))=$(file))
+
 define handoff_copy
 $(1): $(2)
 	@mkdir -p $$(@D)
@@ -248,7 +260,12 @@ $(HANDOFF_REPORTS)/ir.rpt: $(IR_CORE)/report.json $(IR_CLUSTER)/report.json sign
 
 # manifest
 # Each line: file|what it is|origin, where the origin is layout:FILE:STAGE_CHECKSUM:TARGET,
-# signoff:FOLDER[:FILE], repo:FILE or made:INPUTS.
+# signoff:FOLDER[:FILE], repo:FILE, made:INPUTS or file:FILE:TARGET (a copy of FILE, which TARGET writes).
+# An ECO's make names the targets and the stamp of its own layout stages.
+HANDOFF_CORE_GDS_TARGET ?= gds-core
+HANDOFF_CORE_VIEWS_TARGET ?= views-core
+HANDOFF_CLUSTER_GDS_TARGET ?= gds-cluster
+HANDOFF_CLUSTER_GDS_STAMP ?= $(CLUSTER)/final.sha256
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_CORE)/,ncc_core.gds ncc_core.lef ncc_core_slow.lib ncc_core_typical.lib \
         ncc_core_fast.lib ncc_core.v ncc_core_SS.spef ncc_core_TT.spef ncc_core_FF.spef ncc_core_SS.sdc ncc_core_TT.sdc \
         ncc_core_FF.sdc ncc_core_shift.sdc ncc_core_port_budgets.rst) $(HANDOFF_BUDGETS) \
@@ -256,15 +273,19 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_CORE)/,ncc_core.gds ncc_core.lef ncc_core
         ncc_cluster_FF.spef ncc_cluster_SS.sdc ncc_cluster_TT.sdc ncc_cluster_FF.sdc ncc_cluster_shift.sdc \
         ncc_cluster_bumps.csv htree.tcl) \
     $(addprefix $(HANDOFF_REPORTS)/,ncc_core_abstract.rpt ncc_core_sdc.rpt ncc_cluster_sdc.rpt timing.rpt timing_pairs.csv clocks.rpt \
-        clock_pins.csv htree_taps.rpt ir.rpt risks/core_SS.rpt risks/core_SS_congestion.rpt risks/flat_FF.rpt)
+        clock_pins.csv htree_taps.rpt ir.rpt risks/core_SS.rpt risks/core_SS_congestion.rpt risks/flat_FF.rpt) \
+    $(HANDOFF_ECO_FILES)
+
+HANDOFF_ECO_WHAT_ncc_core := the core, which holds for all eight copies
+HANDOFF_ECO_WHAT_ncc_cluster := the spine
 
 $(HANDOFF)/MANIFEST.rst: $(HANDOFF_VIEWS)
 	@printf '%s\n' \
-	    'ncc_core/ncc_core.gds|core layout, the kit cells merged under the final DEF|layout:$(CORE)/final.gds:$(CORE)/final.sha256:gds-core' \
-	    'ncc_core/ncc_core.lef|core abstract: signal pins on the west edge, supplies on M5 (reports/ncc_core_abstract.rpt)|layout:$(CORE_VIEWS)/ncc_core.lef:$(CORE_VIEWS)/ncc_core_slow.sha256:views-core' \
-	    'ncc_core/ncc_core_slow.lib|core timing view at SS|layout:$(CORE_VIEWS)/ncc_core_slow.lib:$(CORE_VIEWS)/ncc_core_slow.sha256:views-core' \
-	    'ncc_core/ncc_core_typical.lib|core timing view at TT|layout:$(CORE_VIEWS)/ncc_core_typical.lib:$(CORE_VIEWS)/ncc_core_typical.sha256:views-core' \
-	    'ncc_core/ncc_core_fast.lib|core timing view at FF|layout:$(CORE_VIEWS)/ncc_core_fast.lib:$(CORE_VIEWS)/ncc_core_fast.sha256:views-core' \
+	    'ncc_core/ncc_core.gds|core layout, the kit cells merged under the final DEF|layout:$(CORE)/final.gds:$(CORE)/final.sha256:$(HANDOFF_CORE_GDS_TARGET)' \
+	    'ncc_core/ncc_core.lef|core abstract: signal pins on the west edge, supplies on M5 (reports/ncc_core_abstract.rpt)|layout:$(CORE_VIEWS)/ncc_core.lef:$(CORE_VIEWS)/ncc_core_slow.sha256:$(HANDOFF_CORE_VIEWS_TARGET)' \
+	    'ncc_core/ncc_core_slow.lib|core timing view at SS|layout:$(CORE_VIEWS)/ncc_core_slow.lib:$(CORE_VIEWS)/ncc_core_slow.sha256:$(HANDOFF_CORE_VIEWS_TARGET)' \
+	    'ncc_core/ncc_core_typical.lib|core timing view at TT|layout:$(CORE_VIEWS)/ncc_core_typical.lib:$(CORE_VIEWS)/ncc_core_typical.sha256:$(HANDOFF_CORE_VIEWS_TARGET)' \
+	    'ncc_core/ncc_core_fast.lib|core timing view at FF|layout:$(CORE_VIEWS)/ncc_core_fast.lib:$(CORE_VIEWS)/ncc_core_fast.sha256:$(HANDOFF_CORE_VIEWS_TARGET)' \
 	    'ncc_core/ncc_core.v|core final netlist, as sign-off wrote it from the final DEF|signoff:$(SIGNOFF_CORE):$(SIGNOFF_CORE)/layout/final.v' \
 	    'ncc_core/ncc_core_SS.spef|core parasitics for SS, sign-off extraction|signoff:$(SIGNOFF_CORE):$(SIGNOFF_CORE)/parasitics/SS.spef' \
 	    'ncc_core/ncc_core_TT.spef|core parasitics for TT, sign-off extraction|signoff:$(SIGNOFF_CORE):$(SIGNOFF_CORE)/parasitics/TT.spef' \
@@ -273,7 +294,7 @@ $(HANDOFF)/MANIFEST.rst: $(HANDOFF_VIEWS)
 	    'ncc_core/ncc_core_shift.sdc|core constraints, scan shift mode, counting the port budgets from the sign-off reference pins at $(SHIFT_CORNER) (no helper)|made:$(CORE_SHIFT_SDC):$(SIGNOFF_CORE)' \
 	    $(foreach corner,SS TT FF,'ncc_core/ncc_core_port_budgets_$(corner).sdc|core port budgets that the cluster must keep to, functional mode at $(corner)|made:$(CORE_SDC):$(SIGNOFF_CORE)') \
 	    'ncc_core/ncc_core_port_budgets.rst|the same budgets as a table, with the mean clock arrival at sign-off|made:$(CORE_SDC):$(SIGNOFF_CORE)/report.json' \
-	    'ncc_cluster/ncc_cluster.gds|cluster layout with the eight cores merged|layout:$(CLUSTER)/final.gds:$(CLUSTER)/final.sha256:gds-cluster' \
+	    'ncc_cluster/ncc_cluster.gds|cluster layout with the eight cores merged|layout:$(CLUSTER)/final.gds:$(HANDOFF_CLUSTER_GDS_STAMP):$(HANDOFF_CLUSTER_GDS_TARGET)' \
 	    'ncc_cluster/ncc_cluster.v|cluster final netlist, as sign-off wrote it from the final DEF|signoff:$(SIGNOFF_CLUSTER):$(SIGNOFF_CLUSTER)/layout/final.v' \
 	    'ncc_cluster/ncc_cluster_SS.spef|cluster parasitics for SS, sign-off extraction|signoff:$(SIGNOFF_CLUSTER):$(SIGNOFF_CLUSTER)/parasitics/SS.spef' \
 	    'ncc_cluster/ncc_cluster_TT.spef|cluster parasitics for TT, sign-off extraction|signoff:$(SIGNOFF_CLUSTER):$(SIGNOFF_CLUSTER)/parasitics/TT.spef' \
@@ -294,8 +315,11 @@ $(HANDOFF)/MANIFEST.rst: $(HANDOFF_VIEWS)
 	    'reports/risks/core_SS.rpt|known risks: the core'"'"'s worst setup paths and the routing use at the SRAM pin faces, SS|made:$(CORE)/final.odb:$(SIGNOFF_CORE)' \
 	    'reports/risks/core_SS_congestion.rpt|known risks: routing use of the core'"'"'s SRAM pin faces by layer|made:$(CORE)/final.odb' \
 	    'reports/risks/flat_FF.rpt|known risks: the tightest boundary hold pairs of the flat design, FF|made:$(FLAT)' \
+	    $(foreach map,$(HANDOFF_SPARE_MAPS),'$(call handoff_eco_name,$(map))|spare map of $(HANDOFF_ECO_WHAT_$(call handoff_level,$(map))): every spare set with its place, and each spare free or used and for what|file:$(map):$(HANDOFF_SPARE_MAPS_TARGET)') \
+	    $(foreach list,$(HANDOFF_MASK_LISTS),'$(call handoff_eco_name,$(list))|GDS layers of $(call handoff_level,$(list)) that differ from the release before, layer by layer; metal and via layers only|file:$(list):$(HANDOFF_MASK_LISTS_TARGET)') \
 	    > $(HANDOFF_WORK)/manifest.txt
-	python3 $(HANDOFF_SCRIPT) manifest $(HANDOFF) --entries $(HANDOFF_WORK)/manifest.txt --out $@
+	python3 $(HANDOFF_SCRIPT) manifest $(HANDOFF) --entries $(HANDOFF_WORK)/manifest.txt --out $@ \
+	    $(if $(HANDOFF_MASK_LISTS),--masks $(addprefix $(HANDOFF)/,$(foreach list,$(HANDOFF_MASK_LISTS),$(call handoff_eco_name,$(list)))))
 
 # known risks on the final layout: the core's worst setup paths and the
 # routing use at the SRAM pin faces at SS, and the tightest boundary hold
@@ -342,6 +366,10 @@ handoff-selftest:
 	    python3 $(HANDOFF_SCRIPT) sdc-check ncc_core --groups tests/cases/handoff/sdc_edge/ncc_core_groups.txt \
 	    --sessions tests/cases/handoff/sdc_edge --sdc $(CORE_SDC) --handoff-sdc 'tests/cases/handoff/sdc_edge/ncc_core_{corner}.sdc' \
 	    --signoff tests/cases/handoff/sdc_edge/signoff --report $(HANDOFF_WORK)/selftest_sdc.rpt
+	checks/expect_failure.sh 'base layers differ (1)' \
+	    python3 $(HANDOFF_SCRIPT) masks tests/cases/handoff/ncc_core_base_layer.masks
+	checks/expect_failure.sh 'V0 is no metal or via layer' \
+	    python3 $(HANDOFF_SCRIPT) masks tests/cases/handoff/ncc_core_named_base.masks
 	checks/expect_failure.sh 'picked u_spine.u_router.u_out_west.spare[53]$$_DFFE_PP_/CLK for clk at SS' \
 	    python3 $(HANDOFF_SCRIPT) sdc ncc_cluster $(CLUSTER_SDC) --mode func --resolved tests/cases/handoff/sdc_pick/ncc_cluster_func_SS.txt \
 	    --signoff tests/cases/handoff/sdc_pick/signoff --out $(HANDOFF_WORK)/selftest_ncc_cluster_SS.sdc

@@ -1372,7 +1372,49 @@ def head_state():
     return commit, changed
 
 
-def manifest(handoff, out_path, entries_path):
+MASK_LAYER = re.compile(r"(M[1-9]|V[1-9]|Pad)")
+
+
+def respin_note(handoff, paths):
+    """The masks that a re-spin needs, from the mask lists of an ECO's hand-off."""
+    found = []
+    for path in paths:
+        with open(need(path, "a mask list")) as source:
+            lines = [line.rstrip("\n") for line in source]
+        title = [line[len("# Mask list of "):] for line in lines if line.startswith("# Mask list of ")]
+        summary = [line for line in lines if line.startswith("layers compared ")]
+        respin = [line for line in lines if line.startswith("masks a re-spin needs: ")]
+        if len(title) != 1 or len(summary) != 1 or len(respin) != 1:
+            raise Failure(f"{path} is not a mask list: it needs one title, one summary and one re-spin line")
+        match = re.fullmatch(r"layers compared (\d+), differing (\d+) \((\d+) metal/via, (\d+) base\)", summary[0])
+        if not match:
+            raise Failure(f"{path}: summary not understood: {summary[0]}")
+        if int(match.group(4)):
+            raise Failure(f"{path}: base layers differ ({match.group(4)}), and a metal-only change may differ only in metal and via layers")
+        layers = respin[0][len("masks a re-spin needs: "):].split()
+        if layers == ["none"]:
+            layers = []
+        other = [layer for layer in layers if not MASK_LAYER.fullmatch(layer)]
+        if other:
+            raise Failure(f"{path}: {' '.join(other)} is no metal or via layer")
+        if len(layers) > int(match.group(3)):
+            raise Failure(f"{path} names more masks than its summary counts layers")
+        found.append((title[0], layers, os.path.relpath(path, handoff)))
+
+    def order(layer):
+        return (10 if layer == "Pad" else int(layer[1:]), layer[0] == "V")
+
+    union = sorted({layer for _, layers, _ in found for layer in layers}, key=order)
+    parts = [f"{', '.join(sorted(layers, key=order)) or 'none'} in {title.split(',')[0]} (``{name}``)"
+             for title, layers, name in found]
+    text = "The GDS layers that differ from the release before are " + ", and ".join(parts) + ". "
+    if not union:
+        return text + "A re-spin needs no new mask."
+    return text + (f"A re-spin needs new masks for {', '.join(union)} alone, since every other layer, the base "
+                   "layers among them, is unchanged.")
+
+
+def manifest(handoff, out_path, entries_path, masks=()):
     commits = Commits()
     head, changed = head_state()
     now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
@@ -1409,6 +1451,8 @@ def manifest(handoff, out_path, entries_path):
     if same:
         text.append("The SS, TT and FF parasitics of " + " and ".join(same) + " are one file under three names, "
                     "because the kit's extraction rules have a single RC corner.")
+    if masks:
+        text.append(respin_note(handoff, masks))
     text.append("The last column names the commits whose files equal the sources that each run recorded.")
     lines = ["Hand-off of ncc_cluster and ncc_core", "=" * 36, ""]
     for paragraph in text:
@@ -1446,6 +1490,9 @@ def describe_origin(origin, commits, head, now):
             values[0]
     if kind == "made":
         return f"``make handoff`` ({now}) from " + ", ".join(f"``{value}``" for value in values), head, ""
+    if kind == "file":
+        source, target = values
+        return f"``make {target}`` ({relative(source)}, {when(need(source, 'a hand-off source'))})", head, source
     raise Failure(f"unknown origin {origin}")
 
 
@@ -1529,10 +1576,14 @@ def main():
     ir.add_argument("--report", required=True)
     ir.add_argument("--build", help="the build folder that the runs' build/ paths stand for")
 
+    respin = commands.add_parser("masks", help="the masks that a re-spin needs, from an ECO's mask lists")
+    respin.add_argument("lists", nargs="+")
+
     listing = commands.add_parser("manifest", help="every hand-off file with its run and commit")
     listing.add_argument("handoff")
     listing.add_argument("--entries", required=True)
     listing.add_argument("--out", required=True)
+    listing.add_argument("--masks", nargs="+", default=[], help="the hand-off's mask lists, for the note on a re-spin")
 
     arguments = parser.parse_args()
     try:
@@ -1566,8 +1617,11 @@ def main():
                                arguments.script, arguments.report)
         if arguments.command == "ir":
             return ir_report(arguments.core, arguments.cluster, arguments.bumps, arguments.report, arguments.build)
+        if arguments.command == "masks":
+            print(respin_note(os.getcwd(), arguments.lists))
+            return 0
         if arguments.command == "manifest":
-            return manifest(arguments.handoff, arguments.out, arguments.entries)
+            return manifest(arguments.handoff, arguments.out, arguments.entries, arguments.masks)
     except (Failure, flat_check.Failure, OSError, KeyError, ValueError, tomllib.TOMLDecodeError,
             subprocess.CalledProcessError) as error:
         print(f"FAIL  handoff {arguments.command}: {error}")
