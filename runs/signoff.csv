@@ -69,3 +69,19 @@ ncc_core_eco1,setup_slack_ns,0.011572
 ncc_core_eco1,synth_cells,16613
 ncc_core_eco1,timed_endpoints,19198
 ncc_core_eco1,wire_length_um,190818
+ncc_core_eco2,accumulates_per_engine_cycle,1
+ncc_core_eco2,bench_accumulates_per_cycle,4
+ncc_core_eco2,bench_engines,4
+ncc_core_eco2,cell_area_um2,3142.27
+ncc_core_eco2,core_area_um2,15365.3
+ncc_core_eco2,die_area_um2,15516
+ncc_core_eco2,excepted_endpoints,1764
+ncc_core_eco2,exceptions,13
+ncc_core_eco2,hold_slack_ns,0.01268
+ncc_core_eco2,max_delays_ns,11.176
+ncc_core_eco2,period_ns,1.176
+ncc_core_eco2,power_mw,54.3065
+ncc_core_eco2,setup_slack_ns,0.011199
+ncc_core_eco2,synth_cells,16669
+ncc_core_eco2,timed_endpoints,19198
+ncc_core_eco2,wire_length_um,191820
