@@ -37,6 +37,25 @@ ncc_cluster_eco1,setup_slack_ns,0.174159
 ncc_cluster_eco1,synth_cells,11762
 ncc_cluster_eco1,timed_endpoints,18636
 ncc_cluster_eco1,wire_length_um,290855
+ncc_cluster_eco2,accumulates_per_engine_cycle,0.9913
+ncc_cluster_eco2,bench_accumulates_per_cycle,3.9652
+ncc_cluster_eco2,bench_cycles,37311
+ncc_cluster_eco2,bench_engines,4
+ncc_cluster_eco2,bench_workload_end_ns,30930
+ncc_cluster_eco2,bench_workload_start_ns,13619
+ncc_cluster_eco2,cell_area_um2,2729.22
+ncc_cluster_eco2,core_area_um2,144419
+ncc_cluster_eco2,die_area_um2,146977
+ncc_cluster_eco2,excepted_endpoints,744
+ncc_cluster_eco2,exceptions,13
+ncc_cluster_eco2,hold_slack_ns,0.012988
+ncc_cluster_eco2,max_delays_ns,11.176
+ncc_cluster_eco2,period_ns,1.176
+ncc_cluster_eco2,power_mw,438.387
+ncc_cluster_eco2,setup_slack_ns,0.174159
+ncc_cluster_eco2,synth_cells,11762
+ncc_cluster_eco2,timed_endpoints,18636
+ncc_cluster_eco2,wire_length_um,290855
 ncc_core,accumulates_per_engine_cycle,1
 ncc_core,bench_accumulates_per_cycle,4
 ncc_core,bench_engines,4
