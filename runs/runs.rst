@@ -263,3 +263,23 @@ is in the file named in the last column.
      - 0
      - 3,055, 2,704; 3,142, 2,729
      - release_1_1.rst
+   * - ncc_core_eco2
+     - 0423610
+     - release 1.2, metal only: eight 1.1 spares rewired, 23 planned nets and 8 released neighbours routed with every other net held; full sign-off on the integration build, every check passed but record (no row yet)
+     - +11.2 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 
+     - 0 (36 windows)
+     - 3,142
+     - eco2.rst
+   * - ncc_cluster_eco2
+     - 6b8d40f
+     - release 1.2: the 1.1 layout byte for byte, streamed with the 1.2 core; full sign-off on the integration build with --record, SIGNOFF OPEN (28 checks passed; frozen and its goals refused on a final DEF equal to its start, tool rows); own checks on the 1.2 build pass
+     - +174.2 (sign-off)
+     - 0
+     - +13.0 (sign-off)
+     - 
+     - 0 (308 windows)
+     - 2,729
+     - eco2.rst
