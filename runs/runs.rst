@@ -283,3 +283,13 @@ is in the file named in the last column.
      - 0 (308 windows)
      - 2,729
      - eco2.rst
+   * - both levels, 1.0, 1.1 and 1.2
+     - 9ce9ca0
+     - release 1.2 run from a clean checkout on a new machine: ``make signoff``, ``make signoff-eco1`` and ``make signoff-eco2`` with the release bars; SIGNOFF PASS at ncc_core, ncc_cluster, ncc_core_eco1, ncc_cluster_eco1 and ncc_core_eco2; ncc_cluster_eco2 fails only frozen and its two goals (tool rows), 29 checks passed; every own check passes on all three builds; ``make handoff`` of all three
+     - +52.0, +174.2; +11.6, +174.2; +11.2, +174.2 (sign-off)
+     - 0
+     - +11.7, +13.0; +12.7, +13.0; +12.7, +13.0 (sign-off)
+     - 
+     - 0
+     - 3,055, 2,704; 3,142, 2,729; 3,142, 2,729
+     - release_1_2.rst
