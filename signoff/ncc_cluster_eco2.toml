@@ -11,21 +11,11 @@ synth = "build/ncc_cluster/synth/ncc_cluster.v"
 def = "build/eco2/ncc_cluster/final.def"
 gds = "build/eco2/ncc_cluster/final.gds"
 
-# The cluster's own layout does not change: every cell, fill included, every
-# wire and via. The core's change shows in the cluster's timing, IR, DRC and
-# LVS, and in the mask list of the hand-off.
-[frozen]
-start = "build/eco1/ncc_cluster/final.def"
-keep = ["netlist", "placement", "clock_tree", "base_layers"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# No frozen table and no ECO goals. The 1.2 cluster has no ECO of its own
+# layout: its DEF is the 1.1 cluster's, copied and compared byte for byte by
+# the flow, and a frozen comparison of a layout with itself could show no
+# change whatever was built. What changes is the core inside it, which the
+# hand-off's mask list shows to differ only in metal and via layers.
 
 [[mode]]
 name = "func"
