@@ -451,3 +451,5 @@ include flow/handoff/handoff.mk
 include eco/eco1.mk
 # release 1.2, a metal-only ECO on the 1.1 core
 include eco/eco2.mk
+# release 2.0, the 1.2 function at 1 GHz
+include speed/bench.mk
