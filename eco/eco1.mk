@@ -56,12 +56,14 @@ ECO1_CLUSTER_RTL = $(sort $(wildcard $(ECO1_RTL)/common/*.v $(ECO1_RTL)/spine/*.
 ECO1_TAKEN := $(addprefix -o $(ECO1_ROOT)/,ncc_core/final.odb ncc_core/final.gds ncc_cluster/final.odb ncc_cluster/final.gds \
     $(foreach view,slow typical fast,ncc_core/views/ncc_core_$(view).lib))
 
-$(ECO1_ROOT)/stamp: $(ECO1_SOURCES)/stamp
+# The links are relative and made on every run, so that a build folder
+# keeps working when the checkout moves.
+$(ECO1_ROOT)/stamp: $(ECO1_SOURCES)/stamp FORCE
 	mkdir -p $(ECO1_ROOT)/signoff
-	ln -sfn $(abspath $(ECO1)/ncc_core) $(ECO1_ROOT)/ncc_core
-	ln -sfn $(abspath $(ECO1)/ncc_cluster) $(ECO1_ROOT)/ncc_cluster
-	ln -sfn $(abspath $(BUILD)/signoff/ncc_core_eco1) $(ECO1_ROOT)/signoff/ncc_core
-	ln -sfn $(abspath $(BUILD)/signoff/ncc_cluster_eco1) $(ECO1_ROOT)/signoff/ncc_cluster
+	ln -sfn ../ncc_core $(ECO1_ROOT)/ncc_core
+	ln -sfn ../ncc_cluster $(ECO1_ROOT)/ncc_cluster
+	ln -sfn ../../../signoff/ncc_core_eco1 $(ECO1_ROOT)/signoff/ncc_core
+	ln -sfn ../../../signoff/ncc_cluster_eco1 $(ECO1_ROOT)/signoff/ncc_cluster
 	touch $@
 
 # The spares join no chain and the H-tree is that of 1.0, so the cluster's

@@ -53,12 +53,14 @@ ECO2_CLUSTER_RTL = $(sort $(wildcard $(ECO2_RTL)/common/*.v $(ECO2_RTL)/spine/*.
 ECO2_TAKEN := $(addprefix -o $(ECO2_ROOT)/,ncc_core/final.odb ncc_core/final.gds ncc_cluster/final.odb ncc_cluster/final.gds \
     $(foreach view,slow typical fast,ncc_core/views/ncc_core_$(view).lib))
 
-$(ECO2_ROOT)/stamp: $(ECO2_SOURCES)/stamp
+# The links are relative and made on every run, so that a build folder
+# keeps working when the checkout moves.
+$(ECO2_ROOT)/stamp: $(ECO2_SOURCES)/stamp FORCE
 	mkdir -p $(ECO2_ROOT)/signoff
-	ln -sfn $(abspath $(ECO2)/ncc_core) $(ECO2_ROOT)/ncc_core
-	ln -sfn $(abspath $(ECO2)/ncc_cluster) $(ECO2_ROOT)/ncc_cluster
-	ln -sfn $(abspath $(BUILD)/signoff/ncc_core_eco2) $(ECO2_ROOT)/signoff/ncc_core
-	ln -sfn $(abspath $(BUILD)/signoff/ncc_cluster_eco2) $(ECO2_ROOT)/signoff/ncc_cluster
+	ln -sfn ../ncc_core $(ECO2_ROOT)/ncc_core
+	ln -sfn ../ncc_cluster $(ECO2_ROOT)/ncc_cluster
+	ln -sfn ../../../signoff/ncc_core_eco2 $(ECO2_ROOT)/signoff/ncc_core
+	ln -sfn ../../../signoff/ncc_cluster_eco2 $(ECO2_ROOT)/signoff/ncc_cluster
 	touch $@
 
 # The 1.2 core moves no cell, so its scan chains are those of 1.1.
