@@ -24,7 +24,11 @@ if {$top eq "ncc_core"} {
 }
 
 # The cluster takes the core's own slow view once it exists, else a black box.
+# CORE_VIEW names another core's view, such as the 1 GHz core's.
 set core_view build/ncc_core/views/ncc_core_slow.lib
+if {[info exists env(CORE_VIEW)]} {
+    set core_view $env(CORE_VIEW)
+}
 set core_box [expr {$top eq "ncc_cluster" && ![file exists $core_view]}]
 if {$top eq "ncc_cluster" && !$core_box} {
     read_liberty $core_view
