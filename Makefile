@@ -453,3 +453,4 @@ include eco/eco1.mk
 include eco/eco2.mk
 # release 2.0, the 1.2 function at 1 GHz
 include speed/bench.mk
+include speed/proofs.mk
