@@ -17,7 +17,8 @@ Clocks and resets
    * - signal
      - description
    * - ``clk``
-     - core clock, 1176 ps (850 MHz). Every router, core and engine register.
+     - core clock, 1176 ps (850 MHz), or 1000 ps in the 1 GHz speed grade
+       (release 2.0). Every router, core and engine register.
    * - ``ring_clk``
      - configuration ring clock, 5.0 ns, asynchronous to ``clk``.
    * - ``rst_n``
@@ -38,6 +39,16 @@ the spine and each core can leave reset up to one cycle apart.
 
 While a side is in reset, every valid/ready port of that side drives ready low
 and valid low. No transfer is accepted by logic that is in reset.
+
+The 1 GHz speed grade (release 2.0) has the function, ports, registers and
+latencies in ``clk`` cycles of release 1.2. What the ports see differently
+is only what the ``ring_clk`` side sets, since a ``ring_clk`` cycle is now
+five ``clk`` cycles instead of 4.25. The two synchronizer stages through
+which a ring node sees its clk domain up take 10 ``clk`` cycles instead of
+8.5, and any delay of n ``ring_clk`` cycles at the ports spans 5n ``clk``
+cycles instead of 4.25n. Bounds that this document gives in
+``clk`` cycles for such timings are stated for both grades where they
+differ.
 
 Reset of the clk domain alone
   Clears the router, distributor, merge, the core pipelines, queues, the
@@ -987,7 +998,8 @@ Clearing writes around a clk reset
   ``ring_clk`` cycles of synchronizer, after which the request takes one
   more ``ring_clk`` cycle and up to four ``clk`` cycles to be performed. That
   is at most 16 + 4 + 3 x 4.25 = 33 ``clk`` cycles after the internal reset
-  ends. A write to SAT performed in the first 64 ``clk`` cycles after the
+  ends, and 16 + 4 + 3 x 5 = 35 cycles in the 1 GHz grade (release 2.0),
+  where the same 64-cycle window holds. A write to SAT performed in the first 64 ``clk`` cycles after the
   internal reset ends therefore leaves SAT unchanged, whatever its data,
   which covers both cases with a margin of about two. A new frame can also be
   performed inside that window; it is acknowledged as usual and leaves SAT
@@ -1035,6 +1047,12 @@ Where requests meet
      - round robin; order free between cores, kept within one core
    * - distributor centre register and a core's busy register
      - the copy waits for that core only; other cores get theirs at once
+   * - a counted event and a write to its counter
+     - the write clears the counter, and an event counted in the same cycle
+       is lost. Releases 1.0 to 1.2 count an event in the cycle it happens.
+       The 1 GHz grade (release 2.0) counts it one cycle later, so there an
+       event in the cycle before the write is lost and one in the write's
+       own cycle is counted. Every later event is counted.
    * - a second table read before the first response has gone
      - dropped and counted in ``ERR_READ``
    * - a table-write half and a clk reset

@@ -55,8 +55,18 @@ module ncc_core_regs #(
     wire write = reg_req & reg_write;
 
     // counters, cleared by any write
-    wire [8:0]  events = {count_tag_miss, count_other, count_read, count_half, count_tick,
-                          count_late, count_out, count_in, count_sweep};
+    // Events are registered before they are counted, so that the ev_in and
+    // ev_out handshakes end at a flop here and not at the counters' adders.
+    reg  [8:0]  events;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            events <= 9'd0;
+        else
+            events <= {count_tag_miss, count_other, count_read, count_half, count_tick,
+                       count_late, count_out, count_in, count_sweep};
+    end
+
     wire [15:0] counter [0:15];
 
     genvar c;
