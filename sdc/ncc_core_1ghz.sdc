@@ -41,9 +41,11 @@ set ring_clock [at_mean_arrival ring_clk]
 set_input_delay {*}$core_clock -max 350 [get_ports {ev_in_valid ev_in_data[*]}]
 set_input_delay {*}$core_clock -min -20 [get_ports {ev_in_valid ev_in_data[*]}]
 
-# Ready from the merge passes its row arbiter first, so only 365 ps of the
-# cycle are left behind the pin.
-set_input_delay {*}$core_clock -max 600 [get_ports ev_out_ready]
+# Ready from the merge passes its row arbiter first, which reached our pins
+# up to 611 ps after the mean edge in the first 1 GHz clusters. Behind the
+# pin only the output register's load enable and the queue's pop remain,
+# since the counters take the event from a register, so 335 ps serve.
+set_input_delay {*}$core_clock -max 630 [get_ports ev_out_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports ev_out_ready]
 
 set_output_delay {*}$core_clock -max 450 [get_ports {ev_out_valid ev_out_data[*]}]
