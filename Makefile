@@ -454,3 +454,5 @@ include eco/eco2.mk
 # release 2.0, the 1.2 function at 1 GHz
 include speed/bench.mk
 include speed/proofs.mk
+include speed/core.mk
+include speed/cluster.mk

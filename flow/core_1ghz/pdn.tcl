@@ -1,0 +1,1 @@
+../core/pdn.tcl

@@ -1,0 +1,1 @@
+../core/scan_swap.tcl
