@@ -1,0 +1,1 @@
+../cluster/scan_swap.tcl
