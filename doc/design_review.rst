@@ -9,7 +9,9 @@ M-2. The change of release 1.1 (saturation flags, made as an ECO on the
 released layout) had a review of its own, E-1 to E-5 in the second table.
 Release 1.2 has two more tables: R4-1 to R4-4 from the review of release
 1.1, and M-1 to M-4 from the review of the 1.2 change (numbered apart from
-the protocol models' M-1 and M-2). Each row gives the failing case, its
+the protocol models' M-1 and M-2). Release 1.2.1 fixes R5-1, found when
+release 1.2 landed, and S-1 to S-4 come from the review of the plan of
+release 2.0, the 1 GHz speed grade. Each row gives the failing case, its
 severity, the fix now in the Interface specification or the design plan, and
 the test or run that covers it. Bench runs are named as ``level:run``.
 
@@ -383,3 +385,103 @@ bench and flow, and the sign-off command's notes on metal-only fixes.
        report is read for the eight SAT flops as qualified destinations of
        ``cross_data``.
      - the release 1.2 ECO record; ncc_core_eco2 crossings
+
+Release 1.2.1
+-------------
+
+Release 1.2 was read again once it had landed, and one finding is fixed in
+release 1.2.1, which changes only the 1.2 cluster's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - The 1.2 cluster's frozen table started from the 1.1 cluster's final
+       DEF, and the 1.2 cluster's DEF is that file byte for byte. A
+       comparison of a layout with itself shows no change whatever was
+       built, so the sign-off command refuses it ("frozen.start is the final
+       layout itself"), and the three pending rows that called this a fault
+       of the command were wrong.
+     - medium
+     - The 1.2 cluster configuration has no frozen table and no ECO goals,
+       since the cluster has no ECO of its own layout. The flow's byte
+       comparison (``eco2-cluster``, failing once in its self-test) shows
+       the layout unchanged, and the mask list shows that the core inside
+       it differs only in metal and via layers. The pending rows are gone.
+     - ``make signoff-eco2 SIGNOFF_OPTIONS=--release``, both 1.2
+       configurations SIGNOFF PASS (release 1.2 record, section 1.2.1)
+
+Release 2.0
+-----------
+
+The plan of the 1 GHz speed grade was reviewed against the requirements,
+the design plan, the 1 GHz limits, and the specification, bench,
+constraints, checks and run records, before any 2.0 design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - The window case offers its SAT frames 6 and 9 ring cycles after
+       ``rst_n`` rises, counts that assume 4.25 clk cycles a ring cycle. At
+       1 GHz the later frame is performed 59 to 71 cycles after the internal
+       reset ends, and the bench's own bound of 34 to 62 fails a correct
+       design, so the release could never pass.
+     - high
+     - The locked bench was run on the 1.2 sources at 1 GHz first: only
+       this run fails. The 2.0 bench adds one patch that converts the two
+       counts to the run's period, so that the frames land in the clk
+       cycles they took at 850 MHz; no check, bound or expected value
+       changes.
+     - ``make speed-window-selftest`` (fails on the 32-cycle copy at
+       1 GHz), ``make speed-bench-850``, ``make speed-bench-1ghz``;
+       ncc_core_1ghz:forwarding,sat_window
+   * - S-2
+     - The floorplan and share checks hold the core to 56% within two
+       points, and 1.2 is at 56.35%, so the fixed outline leaves about
+       250 um2 for pipeline flops, upsizing and hold cells. A plan that
+       lets utilization rise fails the own checks or relaxes the target.
+     - medium
+     - The band stays. The plan gives the area budget; setup is closed by
+       exchanging cells for SLVT ones of the same footprint before any
+       upsizing, and no pipeline register is added. The 2.0 core adds
+       twelve clock gates and nine event registers.
+     - ``make check-floorplan-1ghz``; the 2.0 core reads 56.7%
+   * - S-3
+     - The bench measures the 10-cycle latency by the partner-bound word
+       built in the accumulate stage, so a stage added between the
+       accumulate and the state write would make the real latency longer
+       than the bench reads.
+     - medium
+     - The plan's cycle budget lists every stage from ``ev_in`` to the
+       state memory's write, and an own bench measures that latency on the
+       RTL and a netlist against the plan's eight stages and the limit of
+       ten. No stage was added.
+     - ``make check-latency-1ghz`` (8 cycles), ``make
+       check-latency-1ghz-selftest`` (fails at 9 on a copy with one more
+       stage)
+   * - S-4
+     - The core's IR share is 1.0%. 1.2 reads 0.80% at 54.3 mW, so the
+       frequency alone takes it to about 0.94%, and every closure lever
+       adds power; the plan also froze the core's whole abstract, supply
+       straps included.
+     - medium
+     - Power is budgeted against the core's 1.0%. Each SRAM is clocked
+       only in cycles with an access, with a formal proof that the gated
+       wrapper equals the ungated one in every cycle. The core's abstract
+       comparison covers signal pins, pin order and outline; the cluster's
+       covers its whole abstract.
+     - ``make proof-sram-gating`` and its self-test; ncc_core_1ghz ir;
+       ``make check-abstract-1ghz``, ``make check-abstract-cluster-1ghz``

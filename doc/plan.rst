@@ -678,3 +678,251 @@ the 1.1 spares do the new work.
 - A spare map of both levels, written from the databases, lists every set
   and whether each spare is free or used, so that the next fix starts from
   it.
+
+1 GHz speed grade (release 2.0)
+-------------------------------
+
+Release 2.0 is a faster bin of the 1.2 cluster: the same function, ports,
+registers and latencies in ``clk`` cycles, at a ``clk`` period of 1000 ps,
+in the 850 MHz tile's outline with its pins and bumps, so that the chip's
+floorplan and package take it unchanged. Every other target stands. The
+2.0 RTL is ``rtl_1ghz``, whole files that start from the 1.2 sources (the
+1.0 RTL with the patches of 1.1 and 1.2), and it is laid out anew at both
+levels. The 850 MHz releases keep their sources, flows and builds.
+
+A trial of the 1.2 sources at 1000 ps with the 1.0 flow (``build/trial``,
+RVT and LVT cells, port budgets scaled by 1000/1176) placed at +8.9 ps with
+ideal clocks and routed at +9.2 ps of setup and +6.3 ps of hold, at 57%
+utilization. The pipeline therefore stays as it is, and 2.0 changes only
+what the trial's paths, the power budget and the review asked for:
+
+- each SRAM is clocked only in cycles with an access (Power below);
+- the core's counters take their events from a register, so that
+  ``ev_out_ready`` and ``ev_in_valid`` end at one flop in the register file
+  and not at a counter's carry chain (``ev_out_ready`` to
+  ``u_regs.g_counter[3].value[15]`` was the core's worst path after the
+  tree with the first budgets);
+- the flows may use SLVT cells for logic, up to the specification's 28%.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A spike taken at ``ev_in`` on one edge still has its first accumulate
+written into the state memory eight edges later, two inside the ten
+allowed. Each stage must fit into 1000 ps at SS, less 35 ps of uncertainty
+and the setup time of its end (about 40 ps at a flop, 50 ps at an SRAM pin,
+80 ps at a clock gate's enable). A stage starts from a flop's
+clock-to-output (60 to 110 ps) or from an SRAM read (240 ps with the views'
+10% derate). The figures are the worst path of each stage in a placement of
+the 2.0 RTL with RVT and LVT cells and ideal clocks.
+
+.. list-table:: Integrate pipeline at 1000 ps (ps, SS)
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - worst path
+     - start
+     - logic and wire
+     - slack
+   * - 1
+     - IN
+     - input register to a queue entry
+     - 103
+     - 601
+     - +219
+   * - 2
+     - DA
+     - queue head and step to the directory's address pins
+     - 94
+     - 622
+     - +198
+   * - 3
+     - DD
+     - directory word and tag check into the walk register
+     - 240
+     - 275
+     - +408
+   * - 4
+     - EA
+     - walk state to the entry memory's clock gate
+     - 83
+     - 431
+     - +371
+   * - 5
+     - ED
+     - entry word, item decode and weight address into issue
+     - 240
+     - 641
+     - +44
+   * - 6
+     - WA
+     - issue to the forwarding compare
+     - 80
+     - 813
+     - +43
+   * - 7
+     - ACC
+     - weight bank read, lane and forwarding selects, 24-bit add
+     - 240
+     - 658
+     - +25
+   * - 8
+     - SW
+     - state word to the state memory's write pins
+     - 66
+     - 489
+     - +360
+
+ACC sets the period. Of its 1000 ps the weight bank's read takes 240, the
+lane and forwarding selects 277, the 24-bit add 341, the saturation and
+the sweep multiplexer 39, setup 43 and uncertainty 35. It stays one stage
+with its forwarding, and so does the mirror link. The own latency check
+(``make check-latency-1ghz``) measures eight cycles from ``ev_in``
+acceptance to the first state-memory write on the RTL and on the netlist,
+and fails if a stage is added anywhere on that way.
+
+Port budgets
+~~~~~~~~~~~~
+
+A cycle leaves 965 ps between the mean clock edges at the two ends of a
+port path. The spine's part of each event path is one register and its
+wiring, which does not get shorter with the period, so the spine keeps its
+850 MHz budget and the core gets the rest. ``ev_out_ready`` is the
+exception: the merge's row arbiter reached the core pins up to 611 ps after
+the mean edge in the first 1 GHz clusters, so its budget rises to 630 ps,
+and the core keeps 335 ps for its output register's load enable and the
+queue's pop, which is all that the port reaches now. The mirror link gives
+60 ps to the wire across the spine, its repeater and the skew allowance, and
+half of the other 940 ps to each partner. The minimum delays keep their
+basis, since the clock tree does not change.
+
+.. list-table:: Core port budgets at 1 GHz (ps, from the mean clock arrival)
+   :header-rows: 1
+
+   * - ports
+     - input max
+     - output max
+     - min
+     - spine's use at 850 MHz
+     - core's share
+   * - ``ev_in_valid``, ``ev_in_data``
+     - 350
+     -
+     - -20
+     - 240 (308 on the first layouts)
+     - 615
+   * - ``ev_out_ready``
+     - 630
+     -
+     - 0
+     - 552 (611 in the first 1 GHz clusters)
+     - 335
+   * - ``ev_out_valid``, ``ev_out_data``
+     -
+     - 450
+     - -20
+     - 391 (405 on the first layouts)
+     - 515
+   * - ``ev_in_ready``
+     -
+     - 800
+     - -20
+     - 709 (723 on the first layouts)
+     - 165
+   * - ``mir_rx_*``, ``mir_tx_credit``
+     - 530
+     -
+     - 0
+     - 242 (partner)
+     - 435
+   * - ``mir_tx_*``, ``mir_rx_credit``
+     -
+     - 530
+     - 0
+     - 183 (partner)
+     - 435
+   * - ``ring_in_*``, ``ring_out_*`` (``ring_clk``)
+     - 3000
+     - 3000
+     - 0
+     -
+     - unchanged
+
+``ev_in_ready`` is the tightest: 165 ps for the ``u_inq.ready`` register's
+clock-to-output, the hold delay that its -20 ps minimum asks for at FF, and
+the port buffer. The scan ports, the ring ports and the shift constraints of
+1.0 do not follow the period and serve unchanged.
+
+The mesh ports keep the specification's 530 ps outside the cluster, so the
+spine's own mesh path has 1000 - 530 - 35 = 435 ps from the mean clock
+arrival at its registers. Sign-off counts an input or output delay from the
+reference register's late arrival. On an output the launch leg is late too,
+so only the launch register's offset from the reference is lost, and close
+to 435 ps remain for the clock-to-output, the wire and the buffer. An input
+loses the OCV of both legs, about 83 ps for a register at the mean, which
+leaves about 350 ps for the port buffer, the logic and setup. At 850 MHz the
+spine's mesh inputs used 437 ps and its outputs 345, so the inputs must gain
+a few picoseconds in repair. The output registers stay fenced at their pins
+and the router's input buffers beside the router, as at 850 MHz.
+
+The ring node's held words and the reset pins keep a bound of one core
+clock, now 1000 ps, with hold left out. The words are read two ``clk``
+edges after the synchronized request or acknowledge rises, so one core
+clock still lets them settle.
+
+Area in the fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline stays at 139.482 x 111.24 um (15,516 um2), and the floorplan
+check holds utilization to 56% within two points. Of the 8,999 um2 that
+58% allows, the SRAMs take 5,511, which leaves 3,488 um2 for cells and
+taps. The 1.2 core used 3,233 um2 (56.35%), spares included, so 2.0 has
+about 255 um2 for what it adds. The twelve clock gates take 3.1 um2 and the
+nine event registers 2.6 um2. Setup is closed by exchanging cells for SLVT
+ones of the same footprint before any upsizing, and no register is added to
+the pipeline. The rest of the budget is for hold cells and the repair at
+the shorter period.
+
+Power and IR
+~~~~~~~~~~~~
+
+The core's share of the IR limit is 1.0%. The 1.2 core reads 0.80% at
+54.3 mW, of which sign-off charges 49.9 mW to the SRAM views, whose clock
+pins take their energy on every edge. At 1 GHz the frequency alone would
+take the core to about 0.94%, and SLVT cells add leakage. In 2.0 each SRAM
+wrapper therefore clocks its macro through a clock gate of its own
+(``ncc_clock_gate``, the kit's integrated clock gate), which opens only in
+cycles with an access: on ``ce`` for the single-port SRAMs and on
+``re | we`` for the state memory, whose two clock pins share one gate so
+that a read and a write on one edge still meet as before. The macros keep
+their own enables, so a clock edge that the gate passes is an access of the
+same kind as before, and a macro's read data holds while its clock is
+stopped, as it held in 1.2 while its enable was low. A formal proof
+(``make proof-sram-gating``) shows each gated wrapper equal to its ungated
+1.2 wrapper, output by output in every cycle, and fails on a copy whose
+register-file gate misses the write. The gates' test enables are tied to
+``scan_en`` by scan insertion, so in shift the SRAMs see the shift clock as
+before.
+
+In the workload run the gates open in 36% of the cycles for the weight
+banks and state memories, 29% for the fan-in directory and about 1% for the
+other tables, so the SRAMs' clock energy falls to about 29% of 1.2's. That
+estimate, from the enables in the RTL run, puts the core near 25 mW at
+1 GHz and well inside its 1.0%. The cluster's share of 1.5% gains from the
+cores' lower current in the same way. Sign-off's power and IR checks on the
+2.0 layouts give the figures, which rest on typical-only SRAM views and are
+estimates.
+
+Floorplan and clock
+~~~~~~~~~~~~~~~~~~~
+
+The core keeps the 1.0 outline, signal pins, pin order and clock tap, and
+its SRAMs stay where they were, since no path at 1 GHz asked for other
+places. The 27 spare sets of 1.1 are placed by the flow from the start,
+after global placement, so that a later fix of 2.0 can be made in metal.
+The cluster keeps the 1.0 outline, ports, bumps and H-tree, and the spine's
+spare sets of 1.1 are placed after the H-tree. The project's abstract
+comparisons show the 2.0 core's signal pins, pin order and outline equal to
+1.0's, and the cluster's whole abstract (outline, every pin, supplies and
+bumps) equal to 1.0's. The cores' supply straps may differ.
