@@ -285,8 +285,11 @@ signoff:
 TEST_STEPS := design-cluster design-cluster-eco1 design-cluster-eco2 design-core design-core-eco1 design-core-eco2 \
     stitch-core equiv-core early-core early-cluster check-floorplan check-floorplan-selftest check-slvt \
     own-checks-selftest check-hold-selftest handoff-selftest eco1-lef-selftest eco1-compare-selftest eco1-priority-selftest \
-    eco2-writeback-selftest eco2-priority-selftest eco2-window-selftest eco2-compare-selftest eco2-masks-selftest eco2-cluster-selftest
-TEST_JOBS := 4
+    eco2-writeback-selftest eco2-priority-selftest eco2-window-selftest eco2-compare-selftest eco2-masks-selftest eco2-cluster-selftest \
+    design-core-1ghz design-cluster-1ghz stitch-core-1ghz equiv-core-1ghz early-core-1ghz check-floorplan-1ghz \
+    check-abstract-1ghz-selftest check-abstract-cluster-1ghz-selftest speed-window-selftest speed-bench-850 speed-bench-1ghz \
+    proof-sram-gating proof-sram-gating-selftest check-latency-1ghz check-latency-1ghz-selftest
+TEST_JOBS := 5
 TEST_RESULTS := $(BUILD)/test
 
 test:

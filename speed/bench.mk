@@ -82,3 +82,12 @@ speed-bench-1ghz: speed-sources eco2-sources
 	$(call speed_bench_runs,$(SPEED)/bench_1ghz,$(ECO2_RTL),designs/ncc_core_eco2.json,1.0,sat_window)
 
 speed-window-selftest speed-bench-850 speed-bench-1ghz: SIMULATION_LIMIT := 600
+
+# sources and bench of 2.0 beside those of 1.x, for CI
+design-core-1ghz: speed-sources
+	signoff run signoff/ncc_core_1ghz.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ncc_core_1ghz.design
+
+design-cluster-1ghz: speed-sources
+	signoff run signoff/ncc_cluster_1ghz.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ncc_cluster_1ghz.design
+
+.PHONY: design-core-1ghz design-cluster-1ghz

@@ -24,7 +24,7 @@ SPEED_BASE_LEF ?= $(CORE_VIEWS)/ncc_core.lef
 
 .PHONY: synth-core-1ghz floorplan-core-1ghz place-core-1ghz stitch-core-1ghz cts-core-1ghz \
         route-core-1ghz eco-core-1ghz finish-core-1ghz gds-core-1ghz views-core-1ghz picture-core-1ghz \
-        early-core-1ghz check-floorplan-1ghz check-shares-1ghz check-abstract-1ghz check-abstract-1ghz-selftest
+        early-core-1ghz equiv-core-1ghz check-floorplan-1ghz check-shares-1ghz check-abstract-1ghz check-abstract-1ghz-selftest
 
 # synthesis
 $(SPEED_CORE)/synth/inputs.sha256: FORCE
@@ -112,6 +112,10 @@ picture-core-1ghz: runs/ncc_core_1ghz_routed.png
 early-core-1ghz: $(SPEED_CORE)/stitch.odb
 	@test -f signoff/ncc_core_1ghz.toml || { echo "no sign-off configuration signoff/ncc_core_1ghz.toml"; exit 1; }
 	signoff run signoff/ncc_core_1ghz.toml --early $(SPEED_CORE)/stitch.def --out $(BUILD)/signoff/ncc_core_1ghz.early
+
+# equivalence of the stitched netlist, scan included, with the 2.0 RTL
+equiv-core-1ghz: $(SPEED_CORE)/stitch.odb
+	export RTL_ROOT=$(SPEED_RTL); $(call equivalence,ncc_core,$(SPEED_CORE)/stitch.v,$(SPEED_CORE)/synth/hints,$(SPEED_CORE)/equiv/stitch,scan)
 
 # own checks
 check-floorplan-1ghz: $(SPEED_CORE)/stitch.odb
