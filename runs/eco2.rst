@@ -216,17 +216,19 @@ Cluster
 The core keeps its pins, pin order and outline, so the cluster's 1.1
 layout stays as it is: ``eco2-cluster`` copies the 1.1 cluster's DEF,
 database and netlist and fails unless each equals 1.1's byte for byte, and
-merges the GDS anew with the 1.2 core's. The sign-off run of
+merges the GDS anew with the 1.2 core's. The first sign-off run of
 ``signoff/ncc_cluster_eco2.toml`` with ``--record`` on the integration build
 passed 28 checks, levels included (the core's own run passed on the same
-GDS), and stayed open on two items. Its frozen table starts from the 1.1
-cluster's final DEF and keeps netlist, placement, clock tree, base layers
-and every routing and cut layer, with goals of no cell added and no net
-rerouted. The sign-off command stops that check with "frozen.start is the
-final layout itself" whenever the final DEF equals its start, which the
-1.2 cluster's DEF does by design, so neither the frozen items nor the two
-goals' figures are measured. Both stand as ``tool:`` rows in
-``signoff/pending``; the byte comparison and the mask list stand in.
+GDS), and stayed open on two items. Its frozen table started from the 1.1
+cluster's final DEF, with goals of no cell added and no net rerouted, and
+the sign-off command refused it ("frozen.start is the final layout
+itself"): the 1.2 cluster's DEF is that file byte for byte, so the
+comparison could show no change whatever was built. The fault was in the
+configuration (design review R5-1). Since release 1.2.1 the cluster's
+configuration has no frozen table and no ECO goals, the byte comparison and
+the mask list show the layout unchanged, and the release run of 475e22d
+gives ``ncc_cluster_eco2`` SIGNOFF PASS under the release bars with 30
+checks (the release 1.2 record, section 1.2.1).
 
 .. list-table:: Cluster, 1.1 and 1.2 (sign-off)
    :header-rows: 1

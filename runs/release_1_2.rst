@@ -137,13 +137,12 @@ the figures that ``runs/release_1_1.rst`` gives.
 What was not run
 ----------------
 
-- ``ncc_cluster_eco2`` is not signed off: the frozen comparison with 1.1
-  and the goals ``cells_added`` and ``nets_rerouted`` have no result from
-  the sign-off command, which stops with "frozen.start is the final layout
-  itself" on a final DEF equal to its start. The 1.2 cluster's DEF equals
-  1.1's by design. The flow's byte comparison of DEF, database and netlist
-  (``eco2-cluster``) and the mask list stand in, as the ``tool:`` rows in
-  ``signoff/pending`` say.
+- ``ncc_cluster_eco2`` is not signed off in this run: the frozen
+  comparison with 1.1 and the goals ``cells_added`` and ``nets_rerouted``
+  have no result from the sign-off command, which stops with "frozen.start
+  is the final layout itself" on a final DEF equal to its start. The 1.2
+  cluster's DEF equals 1.1's by design, so the comparison could show
+  nothing. Release 1.2.1 (below) removes it from the configuration.
 - The deck checks only the windows that sign-off draws, as in 1.0 and 1.1;
   the router's own check covers the whole 1.2 core.
 - Power and IR rest on typical-only SRAM views and are estimates.
@@ -176,3 +175,67 @@ From ``build/handoff_1_2/reports/ir.rpt``::
     VSS   ncc_core       0.752     1.00   5.26     pass  g_engine[3].u_engine.u_state.u_macro (135.302, 14.46)
     VSS   ncc_cluster    1.147     1.50   8.03     pass  u_core_r3 (240.849, 414.18)
     VSS   both           1.899     2.50
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes only the 1.2 cluster's sign-off configuration
+(design review R5-1). The 1.2 cluster has no ECO of its own layout, so
+``signoff/ncc_cluster_eco2.toml`` has no frozen table and no ECO goals; the
+flow's byte comparison with 1.1 (``eco2-cluster``) and the mask list show
+the layout unchanged and the core's change confined to metal and vias. The
+three ``tool:`` rows that listed the refused comparison are gone, and
+``signoff/pending`` is empty. No layout, view or source changed.
+
+The run was made from a clean checkout of commit 475e22d with the limits
+folder beside it (``signoff lock``: 0 of 17 locked files missing or
+changed), an empty home folder, and the build folder of the release 1.2 run
+above, which the release 1.2 run had made from a clean checkout of 9ce9ca0
+on this machine. Every stage whose inputs' content had not changed was
+taken as it was, and every sign-off run and own check ran again::
+
+    make signoff-eco2 SIGNOFF_OPTIONS=--release
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - 1.0 and 1.1 steps, the core's ECO and the cluster streamed
+     - no layout stage to redo; the ECOs' report scripts (cones, cell and
+       net comparisons) ran again and gave the figures of release 1.2
+     - 2 min 13 s
+   * - ``ncc_core_eco2`` sign-off, release bars
+     - SIGNOFF PASS, 30 checks (lock included; not applicable: antenna,
+       rebuilt, levels, faults)
+     - 10 min 27 s
+   * - ``ncc_cluster_eco2`` sign-off, release bars
+     - SIGNOFF PASS, 30 checks (levels and record included; not applicable:
+       frozen, antenna, rebuilt, faults)
+     - 33 min 11 s
+   * - own checks on the 1.2 build
+     - flat timing, clocks, shares, scan shift (8 and 70 chains) and
+       four-state runs pass
+     - 1 min 34 s
+   * - whole step
+     - exit 0
+     - 47 min 25 s
+
+The figures equal release 1.2's: at the core setup +11.2 ps and hold
++12.7 ps, 54.3 mW; at the cluster setup +174.2 ps and hold +13.0 ps,
+438.4 mW (estimates, typical-only SRAM views); flat setup +10.5 ps at SS
+and hold +12.7 ps at FF, core to core +80.1 ps, spine to core +52.7 ps and
+core to spine +37.2 ps at FF; taps within 1.4 ps, latest clock pin
+568.2 ps, skew 31.5 ps at SS; hold cells 2.51% and 2.52%, SLVT 0%.
+
+Two earlier attempts did not count. The first, from a clean checkout of
+6b0e799 on the same build folder, gave SIGNOFF PASS at both levels, but
+the own checks read no layout: the roots that they run from held absolute
+links made by the release 1.2 run's checkout in another folder. The roots'
+links are now relative and made on every run (475e22d), and a rerun of the
+own checks alone passed before the run above. The second asked for
+``--record`` under the release bars, which the sign-off command refuses
+("CI and releases compare figures with the record; write it in a run of
+your own"). The record run of the cluster was therefore made on its own,
+after the release run, on the same checkout and build.

@@ -293,3 +293,13 @@ is in the file named in the last column.
      - 0
      - 3,055, 2,704; 3,142, 2,729; 3,142, 2,729
      - release_1_2.rst
+   * - both levels, 1.2.1
+     - 475e22d
+     - release 1.2.1 run from a clean checkout with the limits beside it, on the release 1.2 run's build folder: ``make signoff-eco2`` with the release bars, no layout stage redone; SIGNOFF PASS at ncc_core_eco2 (30 checks) and ncc_cluster_eco2 (30 checks, no frozen table), own checks on the 1.2 build pass; exit 0 in 47 min 25 s
+     - +11.2, +174.2 (sign-off)
+     - 0
+     - +12.7, +13.0 (sign-off)
+     - 
+     - 0
+     - 3,142, 2,729
+     - release_1_2.rst
