@@ -459,3 +459,4 @@ include speed/bench.mk
 include speed/proofs.mk
 include speed/core.mk
 include speed/cluster.mk
+include speed/release.mk
