@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from floorplan_check import Check, check_chains, read_def, read_lefs  # noqa: E402
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CONFIG = os.path.join(REPO, "flow", "cluster", "config.tcl")
+CONFIG = os.path.join(REPO, os.environ.get("CLUSTER_FLOW_SETTINGS") or "flow/cluster/config.tcl")
 DEFAULT_DEF = os.path.join(REPO, "build", "ncc_cluster", "stitch.def")
 ORIENTS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 DEF_ORIENT = {value: key for key, value in ORIENTS.items()}

@@ -84,22 +84,79 @@ def read_session(directory, mode, corner):
     return session
 
 
+def source_file(variable, default):
+    """A file that the environment may name instead of the release 1.0 one, as given and as a path."""
+    name = os.environ.get(variable) or default
+    return name, os.path.join(REPO, name)
+
+
 def port_budgets():
-    """[[timing.port]] entries of the core, in order, as (patterns, modes, input_ns, output_ns)."""
-    with open(os.path.join(REPO, "signoff", "ncc_core.toml"), "rb") as source:
+    """Functional port budgets of the core, in order of precedence, as (patterns, modes, input_ps, output_ps).
+    CORE_BUDGETS names the sign-off configuration whose [[timing.port]] entries hold them, or the core's
+    functional SDC."""
+    name, path = source_file("CORE_BUDGETS", "signoff/ncc_core.toml")
+    if name.endswith(".sdc"):
+        return name, sdc_budgets(name, path)
+    with open(path, "rb") as source:
         configuration = tomllib.load(source)
     entries = []
     for entry in configuration.get("timing", {}).get("port", []):
         names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
-        entries.append((names, entry.get("modes"), entry.get("input_ns"), entry.get("output_ns")))
+        windows = [None if window is None else [1000 * value for value in window]
+                   for window in (entry.get("input_ns"), entry.get("output_ns"))]
+        entries.append((names, entry.get("modes"), *windows))
     if not entries:
-        raise Failure("signoff/ncc_core.toml has no [[timing.port]] entries")
+        raise Failure(f"{name} has no [[timing.port]] entries")
+    return name, entries
+
+
+SDC_PORTS = re.compile(r"set (\w+) \[get_ports (?:\{([^}]*)\}|(\S+))\]")
+SDC_DELAY = re.compile(r"set_(input|output)_delay (?:.*? )?(?:-(max|min) )?(-?\d+(?:\.\d+)?) "
+                       r"(?:\[get_ports (?:\{([^}]*)\}|(\S+))\]|\$(\w+))")
+
+
+def sdc_budgets(name, path):
+    """Input and output delays of an SDC (ps), as port budgets. A later command takes precedence."""
+    variables = {}
+    windows = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            line = line.strip()
+            match = SDC_PORTS.fullmatch(line)
+            if match:
+                variables[match.group(1)] = (match.group(2) or match.group(3)).split()
+                continue
+            if not line.startswith(("set_input_delay", "set_output_delay")):
+                continue
+            match = SDC_DELAY.fullmatch(line)
+            if not match:
+                raise Failure(f"{name}:{number}: delay not understood: {line[:80]}")
+            direction, side, value, listed, single, variable = match.groups()
+            if variable and variable not in variables:
+                raise Failure(f"{name}:{number}: ${variable} names no ports set before it")
+            ports = listed.split() if listed else [single] if single else variables[variable]
+            for port in ports:
+                window = windows.setdefault((direction, port), {})
+                for one in [side] if side else ["min", "max"]:
+                    window[one] = float(value)
+    entries = []
+    for (direction, port), window in reversed(windows.items()):
+        if set(window) != {"min", "max"}:
+            raise Failure(f"{name} gives {direction} {port} no -{({'min', 'max'} - set(window)).pop()} delay")
+        # A bus in SDC is NAME[*], which is matched here by its base name.
+        pattern = re.sub(r"\[\*\]$", "", port).replace("[", "[[]")
+        budget = [window["min"], window["max"]]
+        entries.append(([pattern], None, budget if direction == "input" else None,
+                        budget if direction == "output" else None))
+    if not entries:
+        raise Failure(f"{name} sets no input or output delay")
     return entries
 
 
 def clock_limits():
     """Functional period and uncertainty (ps) of each clock of the core."""
-    with open(os.path.join(REPO, "signoff", "ncc_core.limits.toml"), "rb") as source:
+    name, path = source_file("CORE_LIMITS", "signoff/ncc_core.limits.toml")
+    with open(path, "rb") as source:
         limits = tomllib.load(source)
     clocks = {}
     for entry in limits.get("timing", {}).get("clock", []):
@@ -107,21 +164,21 @@ def clock_limits():
             continue
         hold, setup = entry["uncertainty_ns"]
         clocks.setdefault(entry["name"], (1000 * entry["period_ns"], 1000 * hold, 1000 * setup))
-    for name in ("clk", "ring_clk"):
-        if name not in clocks:
-            raise Failure(f"signoff/ncc_core.limits.toml gives no functional period for {name}")
+    for clock in ("clk", "ring_clk"):
+        if clock not in clocks:
+            raise Failure(f"{name} gives no functional period for {clock}")
     return clocks
 
 
 def budget_of(port, direction, entries):
     base = re.sub(r"\[\d+\]$", "", port)
-    for names, modes, input_ns, output_ns in entries:
+    for names, modes, input_ps, output_ps in entries:
         if modes and "func" not in modes:
             continue
         if any(fnmatch.fnmatchcase(base, name) or fnmatch.fnmatchcase(port, name) for name in names):
-            window = input_ns if direction == "in" else output_ns
+            window = input_ps if direction == "in" else output_ps
             if window is not None:
-                return [1000 * value for value in window]
+                return window
     return None
 
 
@@ -181,7 +238,7 @@ def judge_timing(directory, report):
             f"{start[-2:]}->{end[-2:]} {slack:.1f}" for _, _, start, end, slack, _, _ in links))
     report("")
     report("Core port budgets in the eight placed contexts (ps, from the mean clock arrival at the core's registers):")
-    entries = port_budgets()
+    budgets_name, entries = port_budgets()
     clocks = clock_limits()
     rows = {}
     for corner in CORNERS:
@@ -189,7 +246,7 @@ def judge_timing(directory, report):
         for core, port, direction, early, late in session["port"]:
             budget = budget_of(port, direction, entries)
             if budget is None:
-                failures.append(f"port_budgets: {port} has no budget in signoff/ncc_core.toml")
+                failures.append(f"port_budgets: {port} has no budget in {budgets_name}")
                 continue
             low, high = budget
             clock = "ring_clk" if port.startswith("ring_") else "clk"

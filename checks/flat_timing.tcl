@@ -6,8 +6,14 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set out_file $::env(OUT)
 set cores {u_core_l0 u_core_l1 u_core_l2 u_core_l3 u_core_r0 u_core_r1 u_core_r2 u_core_r3}
-set sdc_files {func sdc/ncc_cluster.sdc shift sdc/ncc_cluster_shift.sdc}
 set macro_masters {fakeram7_256x32 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
+
+# Constraints of both levels, those of release 1.0 unless the environment names others
+set sdc_files {}
+foreach {variable file} {CLUSTER_SDC sdc/ncc_cluster.sdc CLUSTER_SHIFT_SDC sdc/ncc_cluster_shift.sdc CORE_SDC sdc/ncc_core.sdc} {
+    if {[info exists ::env($variable)]} { set file $::env($variable) }
+    dict set sdc_files $variable [file join $repo $file]
+}
 
 foreach name {CORE_NETLIST CLUSTER_NETLIST CORE_SPEF CLUSTER_SPEF} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
@@ -56,8 +62,8 @@ set ::clock_tree_built $propagated
 # The cluster's own constraints, then the crossings of each core's ring
 # node and the SRAM derate, taken from the core's constraints with every
 # cell pattern moved into the core's instance.
-read_sdc $repo/[dict get $sdc_files $mode]
-set core_sdc [open $repo/sdc/ncc_core.sdc]
+read_sdc [dict get $sdc_files [dict get {func CLUSTER_SDC shift CLUSTER_SHIFT_SDC} $mode]]
+set core_sdc [open [dict get $sdc_files CORE_SDC]]
 set core_lines [split [read $core_sdc] "\n"]
 close $core_sdc
 set crossing_lines [lsearch -all -inline -regexp $core_lines {_launch|sram_cells}]

@@ -9,7 +9,9 @@ import sys
 from collections import defaultdict
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CONFIG = os.path.join(REPO, "flow", "core", "config.tcl")
+# The layout settings name the cell LEFs too, so a grade whose settings add
+# SLVT has its SLVT repeaters read as links of the chains.
+CONFIG = os.path.join(REPO, os.environ.get("CORE_FLOW_SETTINGS") or "flow/core/config.tcl")
 BAD_CASE = os.path.join(REPO, "tests", "cases", "floorplan_bad.def")
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
 INVERTER = re.compile(r"^(CK)?INV")

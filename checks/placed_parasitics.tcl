@@ -1,7 +1,10 @@
 # Parasitics of a placed level, estimated from placement, for flat timing before routing
 
 set level $::env(LEVEL)
-source [file join [file dirname [info script]] .. flow $level config.tcl]
+set settings [file join [file dirname [info script]] .. flow $level config.tcl]
+set variable [string toupper $level]_FLOW_SETTINGS
+if {[info exists ::env($variable)]} { set settings $::env($variable) }
+source $settings
 source $repo/flow/common/views.tcl
 set_thread_count $threads
 

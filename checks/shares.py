@@ -16,7 +16,7 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 CELL_LEFS = [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
 MACRO_LEFS = [os.path.join(PLATFORM, "lef", f"{name}.lef")
               for name in ("fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64", "fakeregfile_64x64")]
-CORE_LEF = os.path.join(REPO, "build", "ncc_core", "views", "ncc_core.lef")
+CORE_LEF = os.path.join(REPO, os.environ.get("CORE_VIEWS") or "build/ncc_core/views", "ncc_core.lef")
 CORES = 8
 
 HOLD_CORE = 0.08

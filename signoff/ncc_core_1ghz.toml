@@ -31,7 +31,7 @@ load_ff = 10
 [[timing.port]]
 name = ["ev_out_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.63]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -117,15 +117,13 @@ early-core-1ghz: $(SPEED_CORE)/stitch.odb
 equiv-core-1ghz: $(SPEED_CORE)/stitch.odb
 	export RTL_ROOT=$(SPEED_RTL); $(call equivalence,ncc_core,$(SPEED_CORE)/stitch.v,$(SPEED_CORE)/synth/hints,$(SPEED_CORE)/equiv/stitch,scan)
 
-# own checks
+# own checks, with the 2.0 settings, whose cell views include SLVT
 check-floorplan-1ghz: $(SPEED_CORE)/stitch.odb
-	python3 checks/floorplan_check.py $(SPEED_CORE)/stitch.def
+	CORE_FLOW_SETTINGS=$(SPEED_FLOW)/config.tcl python3 checks/floorplan_check.py $(SPEED_CORE)/stitch.def
 
-# Hold cells and SLVT of the routed core. The floorplan part is left out:
-# the floorplan check reads the RVT and LVT views alone, and takes an SLVT
-# repeater between two chain links for a broken chain.
+# hold cells, SLVT and the floorplan targets of the routed core
 check-shares-1ghz: $(SPEED_CORE)/final.odb
-	python3 checks/shares.py --core $(SPEED_CORE)/final.def --parts hold,slvt
+	CORE_FLOW_SETTINGS=$(SPEED_FLOW)/config.tcl CORE_VIEWS=$(SPEED_VIEWS) python3 checks/shares.py --core $(SPEED_CORE)/final.def
 
 # The 2.0 abstract keeps the outline, signal pins and pin order of 1.0. The
 # supply straps follow the SRAM places and are not compared.
