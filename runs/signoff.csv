@@ -72,6 +72,22 @@ ncc_core,setup_slack_ns,0.052037
 ncc_core,synth_cells,16489
 ncc_core,timed_endpoints,19138
 ncc_core,wire_length_um,186713
+ncc_core_1ghz,accumulates_per_engine_cycle,1
+ncc_core_1ghz,bench_accumulates_per_cycle,4
+ncc_core_1ghz,bench_engines,4
+ncc_core_1ghz,cell_area_um2,3191.56
+ncc_core_1ghz,core_area_um2,15365.3
+ncc_core_1ghz,die_area_um2,15516
+ncc_core_1ghz,excepted_endpoints,1764
+ncc_core_1ghz,exceptions,13
+ncc_core_1ghz,hold_slack_ns,0.014658
+ncc_core_1ghz,max_delays_ns,11
+ncc_core_1ghz,period_ns,1
+ncc_core_1ghz,power_mw,33.0889
+ncc_core_1ghz,setup_slack_ns,0.033066
+ncc_core_1ghz,synth_cells,16747
+ncc_core_1ghz,timed_endpoints,19274
+ncc_core_1ghz,wire_length_um,192655
 ncc_core_eco1,accumulates_per_engine_cycle,1
 ncc_core_eco1,bench_accumulates_per_cycle,4
 ncc_core_eco1,bench_engines,4
