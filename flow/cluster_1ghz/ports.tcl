@@ -21,6 +21,27 @@ set block [ord::get_db_block]
 # is held, so that hold cells go behind the buffer onto the loads that need
 # them.
 buffer_ports -buffer_cell $port_buffer
+
+# An input that placement had already repeated keeps its repeaters, and
+# buffer_ports leaves it alone: rst_n met a core's reset pin and two
+# repeaters with no buffer of its own. Such an input gets its buffer at the
+# pin here.
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || [$port getName] in {clk ring_clk}} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set master [[[lindex $loads 0] getInst] getMaster]
+        if {[string match BUF* [$master getName]]} continue
+    }
+    set name [regsub -all {[][]} [$port getName] _]
+    set box [$port getBBox]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer_$name \
+        -net_name ${name}_buffered -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    puts "Port buffer added at [$port getName]"
+}
+
 set held 0
 foreach port [$block getBTerms] {
     set net [$port getNet]
