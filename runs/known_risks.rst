@@ -158,3 +158,15 @@ crowded: two neighbours that the 1.2 route released detour (28.7 to
 more than the 1.2 bar allows. The setup path from the weight bank into
 ``u_regs.sat_accumulate[3]`` stays the core's worst at +11.2 ps by
 sign-off (+11.6 ps in 1.1).
+
+Build
+-----
+
+The GDS merges of both levels and of the ECOs go by file dates, not by the
+content of their inputs as the layout stages do. A checkout newer than its
+build folder therefore streams the GDS files again. They keep every layer,
+but their header carries a new date, so a copy made from an earlier stream
+no longer equals its source. The hand-offs take the layouts as they are, so
+they do not copy them again, and the manifest check stops on the stale copy
+(seen in the release 1.2.1 run, runs/release_1_2.rst). A release from an
+empty build folder does not meet this.

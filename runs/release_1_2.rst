@@ -239,3 +239,22 @@ own checks alone passed before the run above. The second asked for
 ("CI and releases compare figures with the record; write it in a run of
 your own"). The record run of the cluster was therefore made on its own,
 after the release run, on the same checkout and build.
+
+After the release run, on the same checkout and build folder:
+
+- ``signoff run signoff/ncc_cluster_eco2.toml --record`` gave SIGNOFF PASS
+  with 29 checks (record not applicable, since it writes the rows) in
+  48 min 39 s, with CI sharing the machine. Its figures equal the rows of
+  ``runs/signoff.csv`` to the digits kept, so the file did not change.
+- ``make handoff-eco2`` first failed its manifest check: "build/handoff_1_2/ncc_core/ncc_core.gds
+  differs from build/eco2/root/ncc_core/final.gds, which it is a copy of".
+  The GDS merges of the build go by file dates, so the fresh checkout's
+  newer scripts had streamed the 1.2 core's GDS again (the same layers,
+  with a new date in the file's header), and the hand-off's copy, made in
+  the release 1.2 run, was older. The hand-off takes the layouts as they
+  are (``-o``), so it did not copy them again. With ``build/handoff_1_2``
+  removed, ``make handoff-eco2`` passed in 11 min 4 s: 44 files and a
+  manifest, whose cluster entries now name the cluster's run above with
+  its verdict, PASS. A release from an empty build folder does not meet
+  this, but the GDS rules going by date is a weakness of the build, listed
+  in ``runs/known_risks.rst``.
