@@ -18,6 +18,25 @@ ncc_cluster,setup_slack_ns,0.174159
 ncc_cluster,synth_cells,11762
 ncc_cluster,timed_endpoints,18636
 ncc_cluster,wire_length_um,290757
+ncc_cluster_1ghz,accumulates_per_engine_cycle,0.9913
+ncc_cluster_1ghz,bench_accumulates_per_cycle,3.9652
+ncc_cluster_1ghz,bench_cycles,40372
+ncc_cluster_1ghz,bench_engines,4
+ncc_cluster_1ghz,bench_workload_end_ns,27522
+ncc_cluster_1ghz,bench_workload_start_ns,11614
+ncc_cluster_1ghz,cell_area_um2,2714.4
+ncc_cluster_1ghz,core_area_um2,144419
+ncc_cluster_1ghz,die_area_um2,146977
+ncc_cluster_1ghz,excepted_endpoints,744
+ncc_cluster_1ghz,exceptions,13
+ncc_cluster_1ghz,hold_slack_ns,0.011976
+ncc_cluster_1ghz,max_delays_ns,11
+ncc_cluster_1ghz,period_ns,1
+ncc_cluster_1ghz,power_mw,269.519
+ncc_cluster_1ghz,setup_slack_ns,0.056588
+ncc_cluster_1ghz,synth_cells,11603
+ncc_cluster_1ghz,timed_endpoints,18636
+ncc_cluster_1ghz,wire_length_um,293114
 ncc_cluster_eco1,accumulates_per_engine_cycle,0.9913
 ncc_cluster_eco1,bench_accumulates_per_cycle,3.9652
 ncc_cluster_eco1,bench_cycles,37311
