@@ -303,3 +303,33 @@ is in the file named in the last column.
      - 0
      - 3,142, 2,729
      - release_1_2.rst
+   * - ncc_core (1.2 sources at 1 GHz)
+     - f8ae87c
+     - trial: the 1.2 sources synthesized and laid out at 1000 ps with the 1.0 flow and scaled budgets, to GDS
+     - +9.2
+     - 0
+     - +12.2
+     - 
+     - 0 (router)
+     - 3,133
+     - speed_1ghz.rst
+   * - ncc_core_1ghz
+     - bf2bdbc
+     - release 2.0 core, run 6 of the 1 GHz flow (SLVT from the tree on, spares placed by the flow); full sign-off with --record, SIGNOFF PASS (28 checks), IR 0.44%
+     - +33.1 (sign-off)
+     - 0
+     - +14.7 (sign-off)
+     - 
+     - 0 (sampled windows)
+     - 3,192
+     - speed_1ghz.rst
+   * - ncc_cluster_1ghz
+     - af4769f
+     - release 2.0 cluster, run 7 of the 1 GHz flow on the run-6 core (rst_n buffered at its pin after the first full run failed port_buffers); full sign-off with --record, SIGNOFF PASS (29 checks), IR 0.69%; own checks on the 1 GHz build pass
+     - +56.6 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - 2,714
+     - speed_1ghz.rst
