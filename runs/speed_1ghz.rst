@@ -570,3 +570,198 @@ What was not run
   IR rest on typical-only SRAM views and are estimates.
 - The SRAM gates' activity is the RTL workload run's; the state memory
   gate's survivor above is seen by nothing but power.
+
+The 2.0 RTL against 1.2
+------------------------
+
+The whole difference of ``rtl_1ghz`` from the patched 1.2 sources, as
+``make speed-rtl-diff`` writes it (``build/1ghz/rtl_2_0.diff``, commit
+d152a37 for the RTL)::
+
+    diff -ruN build/eco2/src/rtl/common/ICGx1_ASAP7_75t_R.v rtl_1ghz/common/ICGx1_ASAP7_75t_R.v
+    --- build/eco2/src/rtl/common/ICGx1_ASAP7_75t_R.v
+    +++ rtl_1ghz/common/ICGx1_ASAP7_75t_R.v
+    @@ -0,0 +1,20 @@
+    +// Behavioural model of the kit's integrated clock gate. Synthesis puts the
+    +// library cell of the same name in its place.
+    +
+    +module ICGx1_ASAP7_75t_R (
+    +    input  CLK,
+    +    input  ENA,
+    +    input  SE,
+    +    output GCLK
+    +);
+    +
+    +    reg open;
+    +
+    +    always @(*) begin
+    +        if (!CLK)
+    +            open = ENA | SE;
+    +    end
+    +
+    +    assign GCLK = CLK & open;
+    +
+    +endmodule
+    diff -ruN build/eco2/src/rtl/common/ncc_clock_gate.v rtl_1ghz/common/ncc_clock_gate.v
+    --- build/eco2/src/rtl/common/ncc_clock_gate.v
+    +++ rtl_1ghz/common/ncc_clock_gate.v
+    @@ -0,0 +1,18 @@
+    +// Clock gate of an SRAM macro, the kit's integrated clock gate
+    +
+    +module ncc_clock_gate (
+    +    input  clk,
+    +    input  enable,
+    +    output gated_clk
+    +);
+    +
+    +    // The test enable is tied low here. Scan insertion connects it to
+    +    // scan_en, as it does for every clock gate of the core.
+    +    ICGx1_ASAP7_75t_R u_cell (
+    +        .CLK  (clk),
+    +        .ENA  (enable),
+    +        .SE   (1'b0),
+    +        .GCLK (gated_clk)
+    +    );
+    +
+    +endmodule
+    diff -ruN build/eco2/src/rtl/core/ncc_core_regs.v rtl_1ghz/core/ncc_core_regs.v
+    --- build/eco2/src/rtl/core/ncc_core_regs.v
+    +++ rtl_1ghz/core/ncc_core_regs.v
+    @@ -55,8 +55,18 @@
+         wire write = reg_req & reg_write;
+     
+         // counters, cleared by any write
+    -    wire [8:0]  events = {count_tag_miss, count_other, count_read, count_half, count_tick,
+    -                          count_late, count_out, count_in, count_sweep};
+    +    // Events are registered before they are counted, so that the ev_in and
+    +    // ev_out handshakes end at a flop here and not at the counters' adders.
+    +    reg  [8:0]  events;
+    +
+    +    always @(posedge clk) begin
+    +        if (!rst_n)
+    +            events <= 9'd0;
+    +        else
+    +            events <= {count_tag_miss, count_other, count_read, count_half, count_tick,
+    +                       count_late, count_out, count_in, count_sweep};
+    +    end
+    +
+         wire [15:0] counter [0:15];
+     
+         genvar c;
+    diff -ruN build/eco2/src/rtl/mem/ncc_regfile_64x64.v rtl_1ghz/mem/ncc_regfile_64x64.v
+    --- build/eco2/src/rtl/mem/ncc_regfile_64x64.v
+    +++ rtl_1ghz/mem/ncc_regfile_64x64.v
+    @@ -1,4 +1,5 @@
+    -// 1R1W register file, fakeregfile_64x64, written as whole words
+    +// 1R1W register file, fakeregfile_64x64, written as whole words and clocked
+    +// only in cycles with a read or a write
+     
+     module ncc_regfile_64x64 (
+         input         clk,
+    @@ -10,13 +11,23 @@
+         input  [63:0] wdata
+     );
+     
+    +    // One gate clocks both ports, so that a read and a write on one edge
+    +    // still meet as before and the read returns the old word.
+    +    wire macro_clk;
+    +
+    +    ncc_clock_gate u_clock_gate (
+    +        .clk       (clk),
+    +        .enable    (re | we),
+    +        .gated_clk (macro_clk)
+    +    );
+    +
+         // The mask is tied here so that its 64 pins need no hold repair.
+         fakeregfile_64x64 u_macro (
+    -        .rclk      (clk),
+    +        .rclk      (macro_clk),
+             .ren_in    (re),
+             .raddr_in  (raddr),
+             .rdata_out (rdata),
+    -        .wclk      (clk),
+    +        .wclk      (macro_clk),
+             .wen_in    (we),
+             .waddr_in  (waddr),
+             .wdata_in  (wdata),
+    diff -ruN build/eco2/src/rtl/mem/ncc_sram_128x64.v rtl_1ghz/mem/ncc_sram_128x64.v
+    --- build/eco2/src/rtl/mem/ncc_sram_128x64.v
+    +++ rtl_1ghz/mem/ncc_sram_128x64.v
+    @@ -1,4 +1,4 @@
+    -// Single-port SRAM, fakeram7_128x64
+    +// Single-port SRAM, fakeram7_128x64, clocked only in cycles with an access
+     
+     module ncc_sram_128x64 (
+         input         clk,
+    @@ -9,8 +9,16 @@
+         output [63:0] rdata
+     );
+     
+    +    wire macro_clk;
+    +
+    +    ncc_clock_gate u_clock_gate (
+    +        .clk       (clk),
+    +        .enable    (ce),
+    +        .gated_clk (macro_clk)
+    +    );
+    +
+         fakeram7_128x64 u_macro (
+    -        .clk     (clk),
+    +        .clk     (macro_clk),
+             .ce_in   (ce),
+             .we_in   (we),
+             .addr_in (addr),
+    diff -ruN build/eco2/src/rtl/mem/ncc_sram_256x32.v rtl_1ghz/mem/ncc_sram_256x32.v
+    --- build/eco2/src/rtl/mem/ncc_sram_256x32.v
+    +++ rtl_1ghz/mem/ncc_sram_256x32.v
+    @@ -1,4 +1,4 @@
+    -// Single-port SRAM, fakeram7_256x32
+    +// Single-port SRAM, fakeram7_256x32, clocked only in cycles with an access
+     
+     module ncc_sram_256x32 (
+         input         clk,
+    @@ -9,8 +9,16 @@
+         output [31:0] rdata
+     );
+     
+    +    wire macro_clk;
+    +
+    +    ncc_clock_gate u_clock_gate (
+    +        .clk       (clk),
+    +        .enable    (ce),
+    +        .gated_clk (macro_clk)
+    +    );
+    +
+         fakeram7_256x32 u_macro (
+    -        .clk     (clk),
+    +        .clk     (macro_clk),
+             .ce_in   (ce),
+             .we_in   (we),
+             .addr_in (addr),
+    diff -ruN build/eco2/src/rtl/mem/ncc_sram_256x64.v rtl_1ghz/mem/ncc_sram_256x64.v
+    --- build/eco2/src/rtl/mem/ncc_sram_256x64.v
+    +++ rtl_1ghz/mem/ncc_sram_256x64.v
+    @@ -1,4 +1,4 @@
+    -// Single-port SRAM, fakeram_256x64
+    +// Single-port SRAM, fakeram_256x64, clocked only in cycles with an access
+     
+     module ncc_sram_256x64 (
+         input         clk,
+    @@ -9,8 +9,16 @@
+         output [63:0] rdata
+     );
+     
+    +    wire macro_clk;
+    +
+    +    ncc_clock_gate u_clock_gate (
+    +        .clk       (clk),
+    +        .enable    (ce),
+    +        .gated_clk (macro_clk)
+    +    );
+    +
+         fakeram_256x64 u_macro (
+    -        .clk     (clk),
+    +        .clk     (macro_clk),
+             .ce_in   (ce),
+             .we_in   (we),
+             .addr_in (addr),

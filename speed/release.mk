@@ -21,3 +21,11 @@ signoff-1ghz:
 	test -z "$$failed"
 
 .PHONY: signoff-core-1ghz signoff-cluster-1ghz signoff-1ghz
+
+# the 2.0 RTL against the patched 1.2 sources, as one diff
+speed-rtl-diff: eco2-sources
+	@diff -ruN $(ECO2_RTL) rtl_1ghz | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' > $(SPEED)/rtl_2_0.diff; \
+	    test $${PIPESTATUS[0]} -le 1
+	@grep -c '^diff ' $(SPEED)/rtl_2_0.diff | sed 's/$$/ files differ/'
+
+.PHONY: speed-rtl-diff
