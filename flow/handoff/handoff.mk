@@ -45,6 +45,9 @@ $(HANDOFF_WORK)/sources: FORCE
 	@mkdir -p $(@D)
 	@echo '$(HANDOFF_SOURCES)' | cmp -s - $@ || echo '$(HANDOFF_SOURCES)' > $@
 
+# The H-tree script that the cluster's layout ran, as its stage checksum names it
+HANDOFF_HTREE_SCRIPT ?= flow/cluster/htree.tcl
+
 # copies, as TARGET=SOURCE
 HANDOFF_COPIES := \
     $(HANDOFF_CORE)/ncc_core.gds=$(CORE)/final.gds \
@@ -54,7 +57,7 @@ HANDOFF_COPIES := \
     $(HANDOFF_CLUSTER)/ncc_cluster.gds=$(CLUSTER)/final.gds \
     $(HANDOFF_CLUSTER)/ncc_cluster.v=$(SIGNOFF_CLUSTER)/layout/final.v \
     $(foreach corner,SS TT FF,$(HANDOFF_CLUSTER)/ncc_cluster_$(corner).spef=$(SIGNOFF_CLUSTER)/parasitics/$(corner).spef) \
-    $(HANDOFF_CLUSTER)/htree.tcl=flow/cluster/htree.tcl
+    $(HANDOFF_CLUSTER)/htree.tcl=$(HANDOFF_HTREE_SCRIPT)
 
 # An ECO's hand-off also carries the spare maps (LEVEL_RELEASE.spares) and
 # mask lists (LEVEL.masks) of its release, each in its level's folder. The
@@ -246,17 +249,42 @@ $(HANDOFF_REPORTS)/clocks.rpt $(HANDOFF_REPORTS)/clock_pins.csv &: $(FLAT)/func_
 	    --sinks $(HANDOFF_REPORTS)/clock_pins.csv || test $$? -eq 1
 
 $(HANDOFF_REPORTS)/htree_taps.rpt: $(FLAT)/func_SS.txt $(FLAT)/func_FF.txt $(CLUSTER)/final.gds \
-        $(CORE_VIEWS)/ncc_core.lef flow/cluster/htree.tcl $(HANDOFF_WORK)/ncc_cluster.signoff $(HANDOFF_WORK)/sources \
+        $(CORE_VIEWS)/ncc_core.lef $(HANDOFF_HTREE_SCRIPT) $(HANDOFF_WORK)/ncc_cluster.signoff $(HANDOFF_WORK)/sources \
         $(HANDOFF_SCRIPT)
 	@mkdir -p $(HANDOFF_REPORTS)
 	python3 $(HANDOFF_SCRIPT) taps --flat $(FLAT) --def $(CLUSTER)/final.def --lef $(CORE_VIEWS)/ncc_core.lef \
-	    --log $(CLUSTER)/logs/htree.log --stamp $(CLUSTER)/htree.sha256 --script flow/cluster/htree.tcl --report $@
+	    --log $(CLUSTER)/logs/htree.log --stamp $(CLUSTER)/htree.sha256 --script $(HANDOFF_HTREE_SCRIPT) --report $@
 
 $(HANDOFF_REPORTS)/ir.rpt: $(IR_CORE)/report.json $(IR_CLUSTER)/report.json signoff/ncc_cluster_bumps.toml \
         $(HANDOFF_WORK)/sources $(HANDOFF_WORK)/ncc_core.signoff $(HANDOFF_WORK)/ncc_cluster.signoff $(HANDOFF_SCRIPT)
 	@mkdir -p $(HANDOFF_REPORTS)
 	python3 $(HANDOFF_SCRIPT) ir --core $(IR_CORE) --cluster $(IR_CLUSTER) --bumps signoff/ncc_cluster_bumps.toml \
 	    --build $(SIGNOFF_BUILD) --report $@ || test $$? -eq 1
+
+# Power of each level by its basis, and the integration note of a release
+# with the figures of its hand-off after it, where the release's make names
+# the core's limits with the SRAM estimates and the note's source. The 1.x
+# hand-offs carry neither.
+HANDOFF_POWER_LIMITS ?=
+HANDOFF_NOTE ?=
+HANDOFF_TARGET ?= handoff
+HANDOFF_MORE := $(if $(HANDOFF_POWER_LIMITS),$(HANDOFF_REPORTS)/power.rpt) $(if $(HANDOFF_NOTE),$(HANDOFF)/INTEGRATION.rst)
+
+ifneq ($(HANDOFF_POWER_LIMITS),)
+$(HANDOFF_REPORTS)/power.rpt: $(IR_CORE)/report.json $(IR_CLUSTER)/report.json $(HANDOFF_POWER_LIMITS) \
+        $(HANDOFF_WORK)/sources $(HANDOFF_WORK)/ncc_core.signoff $(HANDOFF_WORK)/ncc_cluster.signoff $(HANDOFF_SCRIPT)
+	@mkdir -p $(HANDOFF_REPORTS)
+	python3 $(HANDOFF_SCRIPT) power --core $(IR_CORE) --cluster $(IR_CLUSTER) --limits $(HANDOFF_POWER_LIMITS) \
+	    --build $(SIGNOFF_BUILD) --report $@ || test $$? -eq 1
+endif
+
+ifneq ($(HANDOFF_NOTE),)
+$(HANDOFF)/INTEGRATION.rst: $(HANDOFF_NOTE) $(HANDOFF_REPORTS)/power.rpt $(HANDOFF_REPORTS)/ir.rpt $(HANDOFF_REPORTS)/timing.rpt \
+        $(HANDOFF_REPORTS)/clocks.rpt $(HANDOFF_SCRIPT)
+	python3 $(HANDOFF_SCRIPT) note $(HANDOFF_NOTE) --out $@ --flat $(FLAT) --core-signoff $(SIGNOFF_CORE) \
+	    --cluster-signoff $(SIGNOFF_CLUSTER) --ir-core $(IR_CORE) --ir-cluster $(IR_CLUSTER) \
+	    --limits $(HANDOFF_POWER_LIMITS) --target $(HANDOFF_TARGET) --build $(SIGNOFF_BUILD)
+endif
 
 # manifest
 # Each line: file|what it is|origin, where the origin is layout:FILE:STAGE_CHECKSUM:TARGET,
@@ -274,7 +302,15 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_CORE)/,ncc_core.gds ncc_core.lef ncc_core
         ncc_cluster_bumps.csv htree.tcl) \
     $(addprefix $(HANDOFF_REPORTS)/,ncc_core_abstract.rpt ncc_core_sdc.rpt ncc_cluster_sdc.rpt timing.rpt timing_pairs.csv clocks.rpt \
         clock_pins.csv htree_taps.rpt ir.rpt risks/core_SS.rpt risks/core_SS_congestion.rpt risks/flat_FF.rpt) \
-    $(HANDOFF_ECO_FILES)
+    $(HANDOFF_ECO_FILES) $(HANDOFF_MORE)
+
+# A release's make may give the manifest a title of its own and one more
+# paragraph, without single quotes.
+HANDOFF_TITLE ?=
+HANDOFF_PARAGRAPH ?=
+
+HANDOFF_POWER_ENTRY = 'reports/power.rpt|power of the workload at TT of each level by part, on the basis that sign-off sums and on the specification'"'"'s; typical-only SRAM views, so every figure is an estimate|made:$(IR_CORE):$(IR_CLUSTER):$(HANDOFF_POWER_LIMITS)'
+HANDOFF_NOTE_ENTRY = 'INTEGRATION.rst|integration notes of this release, with the figures of this hand-off after them|made:$(HANDOFF_NOTE):$(SIGNOFF_CORE):$(SIGNOFF_CLUSTER):$(FLAT)'
 
 HANDOFF_ECO_WHAT_ncc_core := the core, which holds for all eight copies
 HANDOFF_ECO_WHAT_ncc_cluster := the spine
@@ -302,7 +338,7 @@ $(HANDOFF)/MANIFEST.rst: $(HANDOFF_VIEWS)
 	    $(foreach corner,SS TT FF,'ncc_cluster/ncc_cluster_$(corner).sdc|cluster constraints, functional mode at $(corner), counting the port budgets from the sign-off reference pins at $(corner) (no helper)|made:$(CLUSTER_SDC):$(SIGNOFF_CLUSTER)') \
 	    'ncc_cluster/ncc_cluster_shift.sdc|cluster constraints, scan shift mode, counting the port budgets from the sign-off reference pins at $(SHIFT_CORNER) (no helper)|made:sdc/ncc_cluster_shift.sdc:$(SIGNOFF_CLUSTER)' \
 	    'ncc_cluster/ncc_cluster_bumps.csv|bump feed points on M9 (net, bump, layer, x, y, pad size)|made:signoff/ncc_cluster_bumps.toml' \
-	    'ncc_cluster/htree.tcl|the H-tree script as delivered (reports/htree_taps.rpt)|repo:flow/cluster/htree.tcl' \
+	    'ncc_cluster/htree.tcl|the H-tree script as delivered (reports/htree_taps.rpt)|repo:$(HANDOFF_HTREE_SCRIPT)' \
 	    'reports/ncc_core_abstract.rpt|pin sides and supply layers of the core abstract|made:$(CORE_VIEWS)/ncc_core.lef' \
 	    'reports/ncc_core_sdc.rpt|port slacks at SS and FF under the handed-off core SDC of each corner, without the helper, against sign-off|made:$(CORE_SDC):$(SIGNOFF_CORE)' \
 	    'reports/ncc_cluster_sdc.rpt|port slacks at SS and FF under the handed-off cluster SDC of each corner, without the helper, against sign-off|made:$(CLUSTER_SDC):$(SIGNOFF_CLUSTER)' \
@@ -317,9 +353,11 @@ $(HANDOFF)/MANIFEST.rst: $(HANDOFF_VIEWS)
 	    'reports/risks/flat_FF.rpt|known risks: the tightest boundary hold pairs of the flat design, FF|made:$(FLAT)' \
 	    $(foreach map,$(HANDOFF_SPARE_MAPS),'$(call handoff_eco_name,$(map))|spare map of $(HANDOFF_ECO_WHAT_$(call handoff_level,$(map))): every spare set with its place, and each spare free or used and for what|file:$(map):$(HANDOFF_SPARE_MAPS_TARGET)') \
 	    $(foreach list,$(HANDOFF_MASK_LISTS),'$(call handoff_eco_name,$(list))|GDS layers of $(call handoff_level,$(list)) that differ from the release before, layer by layer; metal and via layers only|file:$(list):$(HANDOFF_MASK_LISTS_TARGET)') \
+	    $(if $(HANDOFF_POWER_LIMITS),$(HANDOFF_POWER_ENTRY)) $(if $(HANDOFF_NOTE),$(HANDOFF_NOTE_ENTRY)) \
 	    > $(HANDOFF_WORK)/manifest.txt
 	python3 $(HANDOFF_SCRIPT) manifest $(HANDOFF) --entries $(HANDOFF_WORK)/manifest.txt --out $@ \
-	    $(if $(HANDOFF_MASK_LISTS),--masks $(addprefix $(HANDOFF)/,$(foreach list,$(HANDOFF_MASK_LISTS),$(call handoff_eco_name,$(list)))))
+	    $(if $(HANDOFF_MASK_LISTS),--masks $(addprefix $(HANDOFF)/,$(foreach list,$(HANDOFF_MASK_LISTS),$(call handoff_eco_name,$(list))))) \
+	    $(if $(HANDOFF_TITLE),--title '$(HANDOFF_TITLE)') $(if $(HANDOFF_PARAGRAPH),--paragraph '$(HANDOFF_PARAGRAPH)')
 
 # known risks on the final layout: the core's worst setup paths and the
 # routing use at the SRAM pin faces at SS, and the tightest boundary hold

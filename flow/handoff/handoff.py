@@ -1297,6 +1297,267 @@ def ir_report(core_folder, cluster_folder, bumps_toml, report_path, build=None):
     return finish(report_path, lines)
 
 
+# power
+
+POWER_TOTAL = re.compile(r"^([\d.]+) mW on the run (\S+), mode (\w+), corner (\w+)$")
+COUNTED_CORE = re.compile(r"^each (\w+) counts with the ([\d.]+) mW of its own run$")
+POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+
+
+def read_power(folder, level, build=None):
+    """(report, check, {instance: (cell, mW)}) of a level's power run, which must have judged its current layout."""
+    report = read_report(folder, level)
+    check = report.get("checks", {}).get("power")
+    if not check or check.get("status") not in ("pass", "fail"):
+        raise Failure(f"{folder} has no power result of {level}" + (f" (status {check.get('status')})" if check else ""))
+    changed = stale_inputs(report, layout_input, build)
+    if changed:
+        raise Failure(f"the power run in {folder} judged other files than the current ones of {level}: "
+                      f"changed since are {', '.join(changed)}")
+    if "power_mw" not in report.get("figures", {}):
+        raise Failure(f"the power run in {folder} gives no power_mw")
+    path = need(os.path.join(folder, "power", "instances.tsv"), f"sign-off's power of each instance of {level}")
+    instances = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.rstrip("\n").split("\t")
+            if number == 1:
+                if words != POWER_COLUMNS:
+                    raise Failure(f"{path} has the columns {' '.join(words)[:80]}, not {' '.join(POWER_COLUMNS)}")
+                continue
+            try:
+                instances[words[0]] = (words[1], 1000 * float(words[5]))
+            except (IndexError, ValueError):
+                raise Failure(f"{path}:{number}: line not understood: {line.strip()[:80]}")
+    if not instances:
+        raise Failure(f"{path} lists no instance")
+    return report, check, instances
+
+
+def power_basis(check, folder):
+    """The total item's run, mode and corner, and the texts of the period items."""
+    items = {item["name"]: item for item in check.get("items", [])}
+    match = POWER_TOTAL.match(items.get("total", {}).get("text", ""))
+    if not match:
+        raise Failure(f"the power run in {folder} does not say which run, mode and corner it summed")
+    periods = [item["text"] for name, item in sorted(items.items()) if name.startswith("period/")]
+    return match.groups()[1:], periods
+
+
+def near(value, other, tolerance):
+    return abs(value - other) <= tolerance
+
+
+def power_figures(core_folder, cluster_folder, limits_path, build=None):
+    """Each level's power split by its basis, as a dictionary; a split that does not add up to sign-off's
+    total fails."""
+    with open(need(limits_path, "the core's limits"), "rb") as source:
+        estimates = tomllib.load(source).get("power", {}).get("macro_mw", {})
+    if not estimates:
+        raise Failure(f"{limits_path} gives no SRAM estimates (power.macro_mw)")
+
+    core_report, core_check, core_cells = read_power(core_folder, "ncc_core", build)
+    core_total = core_report["figures"]["power_mw"]
+    srams = {name: (cell, power, estimates[cell]) for name, (cell, power) in core_cells.items() if cell in estimates}
+    if not srams:
+        raise Failure(f"no instance of {core_folder} is of an SRAM that {limits_path} estimates")
+    liberty = sum(power for _, power in core_cells.values())
+    sram_views = sum(power for _, power, _ in srams.values())
+    estimated = sum(estimate for _, _, estimate in srams.values())
+    if not near(core_total, liberty + estimated, 0.01 + 1e-4 * core_total):
+        raise Failure(f"sign-off's {core_total:.3f} mW of ncc_core is not the {liberty:.3f} mW of its instances "
+                      f"and the {estimated:.3f} mW of estimates in {relative(limits_path)}, so its parts would not "
+                      f"add up")
+
+    cluster_report, cluster_check, cluster_cells = read_power(cluster_folder, "ncc_cluster", build)
+    cluster_total = cluster_report["figures"]["power_mw"]
+    cores = sorted(name for name, (cell, _) in cluster_cells.items() if cell == "ncc_core")
+    if len(cores) != len(CORES):
+        raise Failure(f"the power run in {cluster_folder} lists {len(cores)} instances of ncc_core, not {len(CORES)}")
+    # Sign-off counts each core with the total of the core's own run, and
+    # says so in a note. Without that note the cores count with nothing
+    # (their views carry no power), and the cluster's total and IR drop
+    # leave them out.
+    notes = cluster_check.get("notes", [])
+    counted = [match for match in map(COUNTED_CORE.match, notes) if match and match.group(1) == "ncc_core"]
+    if not counted:
+        raise Failure(f"the power run in {cluster_folder} counts no power of the cores' own run ("
+                      + "; ".join(notes) + "), so its total and IR drop leave the eight cores out; run the cluster's "
+                      "power and IR checks again once the core's sign-off run is there")
+    each = float(counted[0].group(2))
+    decimals = len(counted[0].group(2).partition(".")[2])
+    if not near(each, core_total, 0.5 * 10 ** -decimals + 1e-9):
+        raise Failure(f"the power run in {cluster_folder} counts each core at {counted[0].group(2)} mW, and the "
+                      f"core's run in {core_folder} gives {core_total:.3f} mW; run the cluster's power and IR checks "
+                      f"again on the core's last run")
+    spine = sum(power for name, (_, power) in cluster_cells.items() if name not in cores)
+    if not near(cluster_total, spine + len(cores) * core_total, 0.01 + 1e-4 * cluster_total):
+        raise Failure(f"sign-off's {cluster_total:.3f} mW of ncc_cluster is not the {spine:.3f} mW of its own "
+                      f"instances and {len(cores)} cores at {core_total:.3f} mW")
+
+    core_basis = liberty - sram_views + estimated
+    return {
+        "ncc_core": {"folder": core_folder, "report": core_report, "check": core_check,
+                     "basis": power_basis(core_check, core_folder), "total": core_total, "liberty": liberty,
+                     "logic": liberty - sram_views, "sram_views": sram_views, "estimated": estimated,
+                     "srams": srams, "specification": core_basis},
+        "ncc_cluster": {"folder": cluster_folder, "report": cluster_report, "check": cluster_check,
+                        "basis": power_basis(cluster_check, cluster_folder), "total": cluster_total,
+                        "spine": spine, "cores": len(cores), "each": core_total,
+                        "specification": len(cores) * core_basis + spine},
+    }
+
+
+def power_report(core_folder, cluster_folder, limits_path, report_path, build=None):
+    found = power_figures(core_folder, cluster_folder, limits_path, build)
+    core = found["ncc_core"]
+    cluster = found["ncc_cluster"]
+    lines = ["Power of ncc_core and ncc_cluster in the workload run, as sign-off sums it (mW)", ""]
+    lines += textwrap.wrap(
+        "Every figure here is an estimate. The SRAM views are typical only, and sign-off adds the SRAM estimates "
+        f"of power.macro_mw in {relative(limits_path)} to what those views draw, so that the SRAMs count twice "
+        "over in effect. The specification's basis is the kit cells with the estimates alone.", 110)
+    lines.append("")
+    failures = []
+    for level, entry in (("ncc_core", core), ("ncc_cluster", cluster)):
+        (run, mode, corner), periods = entry["basis"]
+        status = entry["check"]["status"]
+        lines.append(f"{level}: {relative(entry['folder'])}, power check {status.upper()}, on the run {run}, "
+                     f"mode {mode}, corner {corner}")
+        lines += [f"  {text}" for text in periods + entry["check"].get("notes", [])]
+        if status != "pass":
+            failures.append(f"power/{level}: sign-off's power check failed (" + "; ".join(
+                f"{item['name']}: {item['text']}" for item in entry["check"]["items"] if item["status"] != "pass") + ")")
+    lines.append("")
+
+    def row(label, value):
+        return f"  {label:66} {value:9.3f}"
+
+    count = len(core["srams"])
+    figures = core["report"]["figures"]
+    lines += ["ncc_core by part",
+              row("kit cells, by Liberty (logic, registers, clock gates and tree)", core["logic"]),
+              row(f"SRAMs by their typical views ({count})", core["sram_views"]),
+              row(f"SRAMs by the estimates of power.macro_mw ({count})", core["estimated"]),
+              row("total, as sign-off sums it", core["total"]),
+              row("on the specification's basis, kit cells and estimates", core["specification"]),
+              f"  Liberty's part by kind: internal {figures.get('internal_power_mw', 0):.3f}, switching "
+              f"{figures.get('switching_power_mw', 0):.3f}, leakage {figures.get('leakage_power_mw', 0):.3f}; "
+              f"clock network {figures.get('clock_power_mw', 0):.3f}"]
+    if "workload_ns" in figures and "workload_energy_nj" in figures:
+        lines.append(f"  workload {figures['workload_ns']:.1f} ns, {figures['workload_energy_nj']:.1f} nJ")
+    lines += ["", f"  {'SRAM':42} {'cell':20} {'view':>8} {'estimate':>9}"]
+    for name, (cell, power, estimate) in sorted(core["srams"].items()):
+        lines.append(f"  {name:42} {cell:20} {power:8.3f} {estimate:9.3f}")
+    lines.append("")
+
+    figures = cluster["report"]["figures"]
+    lines += ["ncc_cluster by part",
+              row("spine and assembly, by Liberty", cluster["spine"]),
+              row(f"{cluster['cores']} cores, each at the total of the core's own run", cluster["cores"] * cluster["each"]),
+              row("total, as sign-off sums it", cluster["total"]),
+              row(f"on the specification's basis, {cluster['cores']} x {core['specification']:.3f} and the spine",
+                  cluster["specification"])]
+    if "workload_ns" in figures and "workload_energy_nj" in figures:
+        lines.append(f"  workload {figures['workload_ns']:.1f} ns, {figures['workload_energy_nj']:.1f} nJ")
+    lines.append("")
+    lines += ["FAIL  " + failure for failure in failures]
+    lines.append("power: " + ("FAIL" if failures else "PASS"))
+    return finish(report_path, lines)
+
+
+# integration note
+
+def worst_slack(report, side):
+    values = [value for name, value in report.get("figures", {}).items()
+              if re.fullmatch(f"{side}_slack_(func|shift)_(SS|TT|FF)_ns", name)]
+    if not values:
+        raise Failure(f"the sign-off report of {report.get('top')} has no {side} slack figures")
+    return 1000 * min(values)
+
+
+def flat_clock(flat_dir, corner):
+    """(latest clk sink, skew, tap spread) of a flat functional session, ps."""
+    session = read_flat(flat_dir, "func", corner)
+    late = [sink[2] for sink in session["sink"] if sink[5] == "clk"]
+    taps = [tap_late for _, tap_late in session["tap"].values()]
+    if not late or len(taps) != len(CORES):
+        raise Failure(f"{session['path']} has no clk sinks or not {len(CORES)} taps")
+    return session, max(late), max(late) - min(late), max(taps) - min(taps)
+
+
+def integration_note(source_path, out_path, flat_dir, core_signoff, cluster_signoff, ir_core, ir_cluster,
+                     limits_path, target, build=None):
+    """The committed integration note with a section of this hand-off's figures after it."""
+    with open(need(source_path, "the integration note")) as source:
+        text = source.read().rstrip("\n").splitlines()
+    if len(text) < 2 or not text[0].strip() or set(text[1]) != {"="}:
+        raise Failure(f"{source_path} does not begin with its title")
+
+    reports = {"ncc_core": read_report(core_signoff, "ncc_core"), "ncc_cluster": read_report(cluster_signoff, "ncc_cluster")}
+    power = power_figures(ir_core, ir_cluster, limits_path, build)
+    drops = {"ncc_core": ir_drops(ir_core, "ncc_core", build)[2], "ncc_cluster": ir_drops(ir_cluster, "ncc_cluster", build)[2]}
+    rails = sorted(drops["ncc_core"])
+    if sorted(drops["ncc_cluster"]) != rails:
+        raise Failure(f"the IR runs of the two levels name other rails ({', '.join(rails)} and "
+                      f"{', '.join(sorted(drops['ncc_cluster']))})")
+    clocks = {corner: flat_clock(flat_dir, corner) for corner in FLAT_CORNERS}
+    parasitics = {"sign-off's extraction of both levels" if session["parasitics"] == ["extracted", "signoff", "signoff"]
+                  else "parasitics " + " ".join(session["parasitics"]) for session, *_ in clocks.values()}
+
+    head, changed = head_state()
+    now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+    runs = [f"``{relative(folder)}`` ({reports[level].get('verdict')}, {when(os.path.join(folder, 'report.json'))})"
+            for level, folder in (("ncc_core", core_signoff), ("ncc_cluster", cluster_signoff))]
+    power_runs = [relative(folder) for folder, signoff in ((ir_core, core_signoff), (ir_cluster, cluster_signoff))
+                  if os.path.realpath(folder) != os.path.realpath(signoff)]
+    paragraph = (f"Written by ``make {target}`` on {now}, at commit {head}"
+                 + (" with local changes" if changed else "") + f". The figures come from the sign-off runs "
+                 f"{runs[0]} and {runs[1]}"
+                 + (f", the power and IR runs {' and '.join(f'``{folder}``' for folder in power_runs)}" if power_runs else "")
+                 + f", and the flat sessions in ``{relative(flat_dir)}`` ({'; '.join(sorted(parasitics))}). "
+                 "Power and IR drop rest on typical-only SRAM views and are estimates.")
+
+    def rails_of(level):
+        return " / ".join(f"{drops[level][rail][0]:.2f}%" for rail in rails)
+
+    def limit_of(level):
+        return " / ".join(sorted({f"{drops[level][rail][1]:g}%" for rail in rails}))
+
+    rows = [
+        ("sign-off verdict", reports["ncc_core"].get("verdict"), reports["ncc_cluster"].get("verdict"), ""),
+        ("setup slack, worst of func and shift at SS, TT and FF",
+         f"{worst_slack(reports['ncc_core'], 'setup'):+.1f} ps", f"{worst_slack(reports['ncc_cluster'], 'setup'):+.1f} ps", "0"),
+        ("hold slack, worst of the same", f"{worst_slack(reports['ncc_core'], 'hold'):+.1f} ps",
+         f"{worst_slack(reports['ncc_cluster'], 'hold'):+.1f} ps", "0"),
+        (f"static IR drop {' / '.join(rails)}", rails_of("ncc_core"), rails_of("ncc_cluster"),
+         f"{limit_of('ncc_core')} (core), {limit_of('ncc_cluster')} (cluster)"),
+        (f"IR drop of both levels together, {' / '.join(rails)}", "",
+         " / ".join(f"{drops['ncc_core'][rail][0] + drops['ncc_cluster'][rail][0]:.2f}%" for rail in rails),
+         f"{IR_TOTAL:g}%"),
+        ("power of the workload at TT, as sign-off sums it", f"{power['ncc_core']['total']:.1f} mW",
+         f"{power['ncc_cluster']['total']:.1f} mW", ""),
+        ("power on the specification's basis (kit cells and SRAM estimates)",
+         f"{power['ncc_core']['specification']:.1f} mW", f"{power['ncc_cluster']['specification']:.1f} mW", ""),
+        ("SRAM power by the typical views", f"{power['ncc_core']['sram_views']:.1f} mW", "", ""),
+    ]
+    for corner, (_, latest, skew, spread) in clocks.items():
+        rows.append((f"``clk`` at {corner}, flat: latest flop or SRAM clock pin from the cluster pin, skew, tap spread",
+                     "", f"{latest:.1f}, {skew:.1f}, {spread:.1f} ps",
+                     f"{flat_check.LATENCY:g}, {flat_check.SKEW:g}, {flat_check.TAP_SPREAD:g} ps"))
+
+    title = "Figures of this hand-off"
+    lines = text + ["", title, "-" * len(title), ""]
+    lines += textwrap.wrap(paragraph, 78, break_on_hyphens=False) + [""]
+    lines += [".. list-table::", "   :header-rows: 1", "", "   * - figure", "     - ncc_core", "     - ncc_cluster",
+              "     - limit"]
+    for figure, core, cluster, limit in rows:
+        lines += [f"   * - {figure}"] + [f"     - {value}" if value else "     -" for value in (core, cluster, limit)]
+    write_text(out_path, lines)
+    print(f"integration note: {relative(source_path)} and {len(rows)} figures of this hand-off, in {relative(out_path)}")
+    return 0
+
+
 # manifest
 
 class Commits:
@@ -1305,12 +1566,15 @@ class Commits:
     def __init__(self):
         self.history = git("rev-list", "--reverse", "HEAD").split()
         self.trees = {}
+        self.links = {}
+        self.targets = {}
         self.sums = {}
 
     def tree(self, commit):
         if commit not in self.trees:
             listing = git("ls-tree", "-r", commit)
             self.trees[commit] = {line.split("\t", 1)[1]: line.split()[2] for line in listing.splitlines()}
+            self.links[commit] = {line.split("\t", 1)[1] for line in listing.splitlines() if line.startswith("120000 ")}
         return self.trees[commit]
 
     def digest(self, blob):
@@ -1319,25 +1583,35 @@ class Commits:
             self.sums[blob] = hashlib.sha256(content).hexdigest()
         return self.sums[blob]
 
+    def file_digest(self, commit, path):
+        """The sum of a file at a commit, or None. A stage that reads a
+        symbolic link reads the file that it points to, so that file's sum
+        is given."""
+        tree = self.tree(commit)
+        for _ in range(8):
+            if path not in tree:
+                return None
+            if path not in self.links[commit]:
+                return self.digest(tree[path])
+            if tree[path] not in self.targets:
+                self.targets[tree[path]] = git("cat-file", "blob", tree[path]).strip()
+            path = os.path.normpath(os.path.join(os.path.dirname(path), self.targets[tree[path]]))
+        return None
+
     def matching(self, files):
         files = {path: digest for path, digest in files.items() if not path.startswith("build/")}
         if not files:
             return "no committed sources"
         found = []
         for commit in self.history:
-            tree = self.tree(commit)
-            if all(path in tree and self.digest(tree[path]) == digest for path, digest in files.items()):
+            if all(self.file_digest(commit, path) == digest for path, digest in files.items()):
                 found.append(commit)
+        head = self.history[-1]
+        differ = sorted(path for path, digest in files.items() if self.file_digest(head, path) != digest)
         if not found:
-            head = self.tree(self.history[-1])
-            differ = sorted(path for path, digest in files.items()
-                            if path not in head or self.digest(head[path]) != digest)
             return "no commit holds these sources (" + ", ".join(differ[:4]) + " differ from HEAD)"
         text = short(found[0]) if len(found) == 1 else f"{short(found[0])} to {short(found[-1])}"
-        if found[-1] != self.history[-1]:
-            head = self.tree(self.history[-1])
-            differ = sorted(path for path, digest in files.items()
-                            if path not in head or self.digest(head[path]) != digest)
+        if found[-1] != head:
             text += " (changed at HEAD: " + ", ".join(differ[:4]) + ")"
         return text
 
@@ -1414,7 +1688,7 @@ def respin_note(handoff, paths):
                    "layers among them, is unchanged.")
 
 
-def manifest(handoff, out_path, entries_path, masks=()):
+def manifest(handoff, out_path, entries_path, masks=(), title="Hand-off of ncc_cluster and ncc_core", paragraphs=()):
     commits = Commits()
     head, changed = head_state()
     now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
@@ -1453,8 +1727,9 @@ def manifest(handoff, out_path, entries_path, masks=()):
                     "because the kit's extraction rules have a single RC corner.")
     if masks:
         text.append(respin_note(handoff, masks))
+    text += paragraphs
     text.append("The last column names the commits whose files equal the sources that each run recorded.")
-    lines = ["Hand-off of ncc_cluster and ncc_core", "=" * 36, ""]
+    lines = [title, "=" * len(title), ""]
     for paragraph in text:
         lines += textwrap.wrap(paragraph, 100, break_on_hyphens=False) + [""]
     lines += [".. list-table::", "   :header-rows: 1", "",
@@ -1584,6 +1859,27 @@ def main():
     listing.add_argument("--entries", required=True)
     listing.add_argument("--out", required=True)
     listing.add_argument("--masks", nargs="+", default=[], help="the hand-off's mask lists, for the note on a re-spin")
+    listing.add_argument("--title", default="Hand-off of ncc_cluster and ncc_core")
+    listing.add_argument("--paragraph", action="append", default=[], help="a paragraph more for the head")
+
+    power = commands.add_parser("power", help="each level's power by its basis, from its power run")
+    power.add_argument("--core", required=True)
+    power.add_argument("--cluster", required=True)
+    power.add_argument("--limits", required=True, help="the core's limits, with the SRAM estimates")
+    power.add_argument("--report", required=True)
+    power.add_argument("--build", help="the build folder that the runs' build/ paths stand for")
+
+    note = commands.add_parser("note", help="the integration note, with the figures of this hand-off after it")
+    note.add_argument("source")
+    note.add_argument("--out", required=True)
+    note.add_argument("--flat", required=True)
+    note.add_argument("--core-signoff", required=True)
+    note.add_argument("--cluster-signoff", required=True)
+    note.add_argument("--ir-core", required=True)
+    note.add_argument("--ir-cluster", required=True)
+    note.add_argument("--limits", required=True)
+    note.add_argument("--target", required=True, help="the make target that writes the hand-off")
+    note.add_argument("--build")
 
     arguments = parser.parse_args()
     try:
@@ -1621,7 +1917,14 @@ def main():
             print(respin_note(os.getcwd(), arguments.lists))
             return 0
         if arguments.command == "manifest":
-            return manifest(arguments.handoff, arguments.out, arguments.entries, arguments.masks)
+            return manifest(arguments.handoff, arguments.out, arguments.entries, arguments.masks, arguments.title,
+                            arguments.paragraph)
+        if arguments.command == "power":
+            return power_report(arguments.core, arguments.cluster, arguments.limits, arguments.report, arguments.build)
+        if arguments.command == "note":
+            return integration_note(arguments.source, arguments.out, arguments.flat, arguments.core_signoff,
+                                    arguments.cluster_signoff, arguments.ir_core, arguments.ir_cluster,
+                                    arguments.limits, arguments.target, arguments.build)
     except (Failure, flat_check.Failure, OSError, KeyError, ValueError, tomllib.TOMLDecodeError,
             subprocess.CalledProcessError) as error:
         print(f"FAIL  handoff {arguments.command}: {error}")

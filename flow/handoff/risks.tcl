@@ -16,8 +16,16 @@ proc segment_distance {x y segment} {
     return [expr {hypot($dx, $dy)}]
 }
 
+# The environment may name the layout settings and constraints of another
+# release, as the flat check takes them; those of 1.0 serve otherwise.
+proc release_file {variable default} {
+    global repo
+    if {[info exists ::env($variable)]} { set default $::env($variable) }
+    return [file join $repo $default]
+}
+
 if {$part eq "core"} {
-    source $repo/flow/core/config.tcl
+    source [release_file CORE_FLOW_SETTINGS flow/core/config.tcl]
     source $repo/flow/common/views.tcl
     source $repo/flow/common/macros.tcl
     set_thread_count $threads
@@ -256,7 +264,8 @@ if {$part eq "core"} {
 } else {
     set flat_file [expr {[info exists ::env(FLAT_TIMING)] ? $::env(FLAT_TIMING) : "$repo/build/checks/flat/func_FF.txt"}]
     set cores {u_core_l0 u_core_l1 u_core_l2 u_core_l3 u_core_r0 u_core_r1 u_core_r2 u_core_r3}
-    set sdc_files {func sdc/ncc_cluster.sdc shift sdc/ncc_cluster_shift.sdc}
+    set sdc_files [dict create func [release_file CLUSTER_SDC sdc/ncc_cluster.sdc] \
+        shift [release_file CLUSTER_SHIFT_SDC sdc/ncc_cluster_shift.sdc]]
     set macro_masters {fakeram7_256x32 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
     set pair_count 3
 
@@ -324,8 +333,8 @@ if {$part eq "core"} {
     foreach core $cores { read_spef -path $core [file join $repo $core_spef] }
 
     set ::clock_tree_built 1
-    read_sdc $repo/[dict get $sdc_files $mode]
-    set core_sdc [open $repo/sdc/ncc_core.sdc]
+    read_sdc [dict get $sdc_files $mode]
+    set core_sdc [open [release_file CORE_SDC sdc/ncc_core.sdc]]
     set core_lines [split [read $core_sdc] "\n"]
     close $core_sdc
     set crossing_lines [lsearch -all -inline -regexp $core_lines {_launch|sram_cells}]
