@@ -558,14 +558,121 @@ The abstracts were compared with those of the release 1.2 build
 core LEF and cluster), since the integration build holds no 1.0 layout;
 ``make signoff-1ghz`` in a release run compares with its own 1.0 build.
 
+Hand-off
+--------
+
+We made the 2.0 hand-off on the integration build after the whole sign-off
+runs of both 1 GHz configurations, with the hand-off rules that commit 605bdd7 holds (``speed/handoff.mk``,
+the parameters and the power and note commands of ``flow/handoff``,
+``doc/integration_1ghz.rst``)::
+
+    make -j2 handoff-1ghz
+
+It reads
+``ncc_core_1ghz`` (SIGNOFF PASS, 17:41 UTC, the ``--record`` run on
+bf2bdbc) and ``ncc_cluster_1ghz`` (SIGNOFF PASS, 18:34 UTC, on af4769f),
+each through the links of ``build/1ghz/root``. The flat sessions in
+``build/1ghz/checks/flat`` were older than these runs, so the hand-off's
+make timed all four again on sign-off's netlists and extraction, with the
+2.0 constraints and limits that ``own-checks-1ghz`` gives the flat check
+(about 30 s a session). That attempt took 5 min 32 s on two jobs of four
+threads and stopped at the manifest (below). The runs after the fix took
+about 10 s, since every session was done, and exited 0.
+
+``build/handoff_2_0`` holds 44 files and ``MANIFEST.rst``: the core's GDS,
+LEF, Liberty at SS, TT and FF, sign-off's netlist, SPEF of each corner,
+functional SDC of each corner and shift SDC, port budgets as SDC of each
+corner and as a table; the cluster's GDS, netlist, SPEF and SDCs, bump feed
+points and H-tree script; the spare maps of both levels; and in
+``reports/`` the abstract, both SDC checks, flat timing with the boundary
+pairs, clocks with every clock pin, the H-tree taps, IR, power and the
+three known-risk reports; and ``INTEGRATION.rst``. The manifest names the
+sign-off run of each netlist and SPEF with its verdict, the layout target
+and stage checksum of each GDS and view (``make gds-core-1ghz``,
+``views-core-1ghz``, ``gds-cluster-1ghz``), and says that 2.0 carries no
+mask list, because every layer is new.
+
+.. list-table:: 2.0 against 1.2 (1.2 from the Release 1.2 record, Sign-off figures of 1.2 and Own checks on the 1.2 build)
+   :header-rows: 1
+
+   * - figure
+     - 1.2 (850 MHz)
+     - 2.0 (1 GHz)
+   * - sign-off setup / hold, core
+     - +11.2 / +12.7 ps
+     - +33.1 / +14.7 ps
+   * - sign-off setup / hold, cluster
+     - +174.2 / +13.0 ps
+     - +56.6 / +12.0 ps
+   * - flat setup at SS / hold at FF
+     - +10.5 / +12.7 ps
+     - +46.2 / +12.0 ps
+   * - latest clock pin, skew, tap spread at SS
+     - 568.2, 31.5, 1.4 ps
+     - 578.3, 26.9, 1.8 ps (limits 595, 100, 15)
+   * - IR drop VDD / VSS, core and cluster
+     - 0.80% / 0.75%, 1.13% / 1.15%
+     - 0.44% / 0.41%, 0.69% / 0.70%
+   * - IR sum VDD / VSS (limit 2.5%)
+     - 1.92% / 1.90%
+     - 1.12% / 1.11%
+   * - power of the workload at TT, core and cluster (estimates)
+     - 54.31 mW, 438.4 mW
+     - 33.09 mW, 269.5 mW
+   * - power on the specification's basis, core and cluster
+     - 16.1 mW, 132.7 mW (1.0 record)
+     - 19.0 mW, 156.9 mW
+
+Every check of the hand-off passed. Both standalone SDC checks agree with
+sign-off to 0.00 ps in every port group at SS and FF (32 comparisons at the
+core, 16 at the cluster), every core port budget holds in all eight
+contexts (least margin 5.1 ps, the ``ring_out_ready`` input minimum of
+``u_core_r0`` at FF), and the core's abstract has its 249 signal pins on
+the west edge and its supplies on M5. Of the core's 33.09 mW, the kit cells
+draw 5.26 mW, the SRAM views 14.08 mW and the SRAM estimates 13.75 mW. The
+views drew 38.2 mW at 850 MHz (Release 1.0 record), and the gated fan-in
+and fan-out entry memories now draw 0.15 mW each (``reports/power.rpt``). The spare maps list
+27 sets with 216 spares in the core and 25 sets with 200 spares in the
+spine, all free.
+
+The first whole attempt stopped at the manifest::
+
+    FAIL  handoff manifest: /work/main/build/handoff_2_0/ncc_cluster/ncc_cluster.gds differs
+    from build/1ghz/root/ncc_cluster/final.gds, which it is a copy of
+
+The cluster's GDS had been copied during a partial run before the cluster
+was laid out again for its port buffers (af4769f). The make takes the
+layout files with ``-o``, so that no 1.0 layout rule runs, and a file so
+taken is never newer than its copy. ``handoff-1ghz`` now compares the copy
+of each such file with its source before the hand-off's make and removes a
+copy that differs, and the second attempt copied the new GDS and wrote the
+manifest. This is the weakness that stopped the first 1.2.1 attempt, which
+the 1.x hand-offs keep.
+
+Before the whole sign-off runs existed, the power and IR runs of the own
+checks (``build/1ghz/checks/ir_runs``) counted the cores in the cluster
+with no power (4.79 mW for the cluster), since the core had no sign-off run
+of its own yet. The hand-off's power report refuses such a run. The whole
+cluster run counts each core at the 33.09 mW of the core's run, and the
+power report checks that figure and that each level's parts add up to
+sign-off's total.
+
+Not run here: the other own checks on the sign-off data (scan shift,
+four-state runs, shares, outline, the latency check on the netlist, the
+gating proofs, both abstract comparisons, the cluster floorplan and the IR
+sum of ``own-checks-1ghz``), which the hand-off does not read. The SS, TT
+and FF parasitics of each level are one extraction, and power and IR rest
+on typical-only SRAM views. No chip-level timing exists.
+
 What was not run
 ----------------
 
 - No release run of 2.0: ``make signoff-1ghz SIGNOFF_OPTIONS=--release``
-  from a clean checkout, with ``make signoff``, ``make signoff-eco1`` and
-  ``make signoff-eco2`` beside it, is still to be made. The sign-off runs
-  above were made with ``--record`` on the integration build, so their
-  record check was not applicable.
+  from a clean checkout, with ``make signoff``, ``make signoff-eco1``,
+  ``make signoff-eco2`` and ``make handoff`` beside it, is still to be
+  made. The sign-off runs above were made with ``--record`` on the
+  integration build, so their record check was not applicable, and the
+  hand-off above was made on the same build.
 - The deck checks the windows that sign-off draws, as at 850 MHz. Power and
   IR rest on typical-only SRAM views and are estimates.
 - The SRAM gates' activity is the RTL workload run's; the state memory
