@@ -250,8 +250,27 @@ own timing is ``u_inq.ready`` to ``ev_in_ready`` (+3.3 ps setup, +11.4 ps
 hold). Its budget leaves 165 ps and it must hold 20 ps past the edge at
 FF, and every hold cell there costs two to three times its delay in setup
 at SS. Sign-off reads the same port of the same layout at +36.6 ps and
-+29.7 ps (see Sign-off). Every other path has +29.3 ps of setup or more
-(``ev_out_ready`` to ``u_fanout.queue_count[2]``). Global routing left 48
++29.7 ps (see Sign-off).
+
+The difference lies on the capture side, since the path itself reads
+alike (414.2 ps of arrival in the flow, 413.6 ps at sign-off). The router's
+timer takes the reference register's clock as a capture clock, at its
+early arrival for setup (242.5 ps at SS, with 10.0 ps of reconvergence
+credit) and at its late arrival for hold (156.2 ps at FF, less 5.3 ps).
+Sign-off counts the reference on the data path's side, late for setup
+(285.2 ps) and early for hold, with no credit, which is the convention on
+which the plan derives the port budgets. Given those arrivals as a plain
+output delay, a router session on the final database reads +35.5 ps and
++30.4 ps, and the rest is sign-off's own extraction. The flow's reference
+register (``done_word[10]``, 2.6 ps after the mean at SS) is picked once
+for both corners, before the final parasitics are read, which moves the
+figure by 3 ps at most. So the flow reads this port about 35 ps low at
+SS and 18 ps low at FF, and sign-off's figures are the ones that count
+against the budget. Whether this drove the second hold pass on
+``ev_in_ready`` (run 5) was not checked.
+
+Every other path in run 6 has +29.3 ps of setup or more (``ev_out_ready``
+to ``u_fanout.queue_count[2]``). Global routing left 48
 gcell edges over their adjusted capacity, each with free tracks, and the
 router ended with 0 violations. A rebuild with the final scripts wrote the
 same ``final.def`` and abstract byte for byte.
