@@ -288,7 +288,8 @@ TEST_STEPS := design-cluster design-cluster-eco1 design-cluster-eco2 design-core
     eco2-writeback-selftest eco2-priority-selftest eco2-window-selftest eco2-compare-selftest eco2-masks-selftest eco2-cluster-selftest \
     design-core-1ghz design-cluster-1ghz stitch-core-1ghz equiv-core-1ghz early-core-1ghz check-floorplan-1ghz \
     check-abstract-1ghz-selftest check-abstract-cluster-1ghz-selftest speed-window-selftest speed-bench-850 speed-bench-1ghz \
-    proof-sram-gating proof-sram-gating-selftest check-latency-1ghz check-latency-1ghz-selftest own-checks-1ghz-selftest speed-handoff-selftest
+    proof-sram-gating proof-sram-gating-selftest check-latency-1ghz check-latency-1ghz-selftest own-checks-1ghz-selftest speed-handoff-selftest \
+    survivor-tests survivor-tests-selftest
 TEST_JOBS := 5
 TEST_RESULTS := $(BUILD)/test
 
@@ -462,3 +463,4 @@ include speed/cluster.mk
 include speed/checks.mk
 include speed/release.mk
 include speed/handoff.mk
+include checks/survivors.mk

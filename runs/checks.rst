@@ -35,8 +35,11 @@ a time-out, and has a bad input under ``tests/cases`` on which it must fail.
      - ``tb/xcheck``
      - no valid, ready, credit or scan output of either level is unknown
        after reset
+   * - ``survivor-tests``
+     - ``checks/survivors.mk``
+     - the mutants that the testbench lets pass: see below
 
-``make own-checks`` runs all five and ``make own-checks-selftest`` runs each
+``make own-checks`` runs the first five and ``make own-checks-selftest`` runs each
 on its bad input. The selftests take a few seconds and need no layout.
 
 Inputs
@@ -350,6 +353,62 @@ ready, credit and scan output for 64 more cycles. Both levels pass. The
 clk-side outputs are known from the third clk cycle of reset, ring_in_ready
 from the sixth and ring_out_valid from the tenth, since the ring side waits
 for two ring_clk edges.
+
+Mutants that the bench lets pass
+--------------------------------
+
+Sign-off's mutation check runs the locked testbench on drawn mutants of the
+RTL. Three kinds have survived it, in the runs of releases 1.0 to 1.2
+(build of the release 1.2 run) and in the 2.0 runs with ``--record`` on the
+integration build (bf2bdbc and af4769f). The testbench stays as it is, so
+``make survivor-tests`` gives each of them a test or a proof of its own,
+and ``make survivor-tests-selftest`` shows each failing on the mutant
+itself or, for the proof, on copies that are not equal. Both run in CI,
+about a minute each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant (sign-off's wording, shortened)
+     - where it survived
+     - what now holds it
+   * - ``ncc_ring_node.v:227``: bit 2 of the constant in
+       ``up_count == 4'd15`` inverted, so the node sees the clk domain up
+       after 12 cycles
+     - core, 1.0 to 1.2 and 2.0
+     - ``survivor-ring-node-up``: sixteen nodes on sixteen ``ring_clk``
+       phases, four clk resets each, at 1.176 and 1.0 ns. ``in_ready`` must
+       rise between 16 clk cycles plus one and plus two ``ring_clk``
+       periods after ``rst_n`` rises, as the interface specification
+       states ("Clearing writes around a clk reset"). The real node lands
+       64 of 64 cases in that window on ``rtl`` and ``rtl_1ghz``; the mutant
+       4 of 64 at 850 MHz and 13 of 64 at 1 GHz.
+   * - ``ncc_sync_bit.v:16``: bit 1 of the reset value stuck at 1 in
+       ``u_core_r2.u_ring_node.u_sync_clk_up``
+     - cluster, 1.0 to 1.2 and 2.0
+     - ``survivor-clk-up-proof``: the node with this synchronizer reset to
+       ``2'b10`` is proved equal to the real one at every port in every
+       cycle, both clocks free (161 partitions, 6 of them by reachability,
+       on ``rtl`` and ``rtl_1ghz``). The mutant differs only in the first
+       ``ring_clk`` cycle after a ring reset, when ``ack_taken`` is 1 and
+       ``request`` and ``recent`` are 0, so ``clk_up`` is not read. No test
+       can kill it. The proof fails, as it must, on a node whose
+       acknowledge synchronizer resets to 0 and on one whose ``in_ready``
+       is high in that first cycle.
+   * - ``ncc_regfile_64x64.v:20``: ``re`` stuck at 1 in ``re | we``, the
+       state memory's gate enable
+     - core, 2.0
+     - ``survivor-sram-gates``: each SRAM wrapper of ``rtl_1ghz`` takes
+       2,000 cycles of random reads, writes and idle cycles, and each macro
+       clock pin must rise exactly once in every cycle with an access and
+       never otherwise. The mutant's ``rclk`` and ``wclk`` rise in 606 idle
+       cycles.
+
+Sign-off's own counts (29 of 30 in 1.2, 28 of 30 at the 2.0 core, 29 of
+30 at each cluster) do not change, since these tests are not part of the
+locked testbench. A scratch run of the same proof, not kept in make, also
+found the node equal with ``ack_taken`` reset to 0, so a mutant drawn there
+would survive too and could only be explained the same way.
 
 Bad inputs
 ----------

@@ -509,7 +509,10 @@ state memory's clock gate of engine 1 open by ``re`` stuck at 1: the gate
 then opens in every cycle with a read, as it would without the gating,
 and no output changes, so only power tells it from the design. The locked
 bench cannot see it, and the gating proof, which shows the outputs equal,
-cannot either.
+cannot either. ``make survivor-tests`` now holds it with a test of the
+clock edges at every SRAM macro, which fails on the mutant (606 edges in
+idle cycles); the older survivors of core and cluster are in ``runs/checks.rst``,
+section "Mutants that the bench lets pass".
 
 The first whole run of the cluster (on af4769f's parent, stopped once its
 result was known) failed one item: "electrical: port_buffers: 1 ports meet
@@ -694,8 +697,9 @@ What was not run
   hand-off above was made on the same build.
 - The deck checks the windows that sign-off draws, as at 850 MHz. Power and
   IR rest on typical-only SRAM views and are estimates.
-- The SRAM gates' activity is the RTL workload run's; the state memory
-  gate's survivor above is seen by nothing but power.
+- The SRAM gates' activity is the RTL workload run's. The state memory
+  gate's survivor above is seen by no sign-off check, only by the own
+  clock-edge test of ``make survivor-tests``.
 
 The 2.0 RTL against 1.2
 ------------------------
