@@ -63,7 +63,8 @@ Reset of the clk domain alone
   ``ring_clk`` cycles after taking an acknowledge performs that write again,
   with no second frame. A ring node does not accept a new frame while its clk
   domain is in reset, and sees the clk domain up again 16 ``clk`` cycles after
-  the clk domain's internal reset ends.
+  the clk domain's internal reset ends, plus one to two ``ring_clk`` periods
+  of synchronizer.
 
 Reset of the ring domain alone
   Clears every ring node, its byte count and any frame in it that has not
@@ -994,7 +995,7 @@ Clearing writes around a clk reset
   has cleared SAT already. The node's timing bounds when it can be performed:
   a held write within four ``clk`` cycles after the internal reset ends; a
   repeated one only while the node still sees the clk domain in reset, which
-  it sees up again 16 cycles after the internal reset ends plus two
+  it sees up again 16 cycles after the internal reset ends plus at most two
   ``ring_clk`` cycles of synchronizer, after which the request takes one
   more ``ring_clk`` cycle and up to four ``clk`` cycles to be performed. That
   is at most 16 + 4 + 3 x 4.25 = 33 ``clk`` cycles after the internal reset
