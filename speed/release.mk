@@ -1,5 +1,6 @@
-# Release 2.0 from committed files: both 1 GHz layouts, both 1 GHz
-# configurations and every own check on the 1 GHz build. Every step runs,
+# Release 2.0 from committed files: both 1 GHz layouts with the cluster's
+# bump list, which the abstract comparison reads, both 1 GHz configurations
+# and every own check on the 1 GHz build. Every step runs,
 # and any failure fails the whole.
 
 signoff-core-1ghz: gds-core-1ghz views-core-1ghz speed-sources
@@ -8,8 +9,8 @@ signoff-core-1ghz: gds-core-1ghz views-core-1ghz speed-sources
 signoff-cluster-1ghz: gds-cluster-1ghz speed-sources
 	signoff run signoff/ncc_cluster_1ghz.toml $(SIGNOFF_OPTIONS)
 
-SIGNOFF_1GHZ_STEPS := gds-core-1ghz views-core-1ghz gds-cluster-1ghz signoff-core-1ghz signoff-cluster-1ghz \
-    own-checks-1ghz
+SIGNOFF_1GHZ_STEPS := gds-core-1ghz views-core-1ghz gds-cluster-1ghz bumps-cluster-1ghz signoff-core-1ghz \
+    signoff-cluster-1ghz own-checks-1ghz
 
 signoff-1ghz:
 	@failed=""; \
