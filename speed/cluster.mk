@@ -128,6 +128,7 @@ check-abstract-cluster-1ghz: $(SPEED_CLUSTER)/final.odb $(SPEED_CLUSTER)/bumps.t
 	@for file in $(SPEED_CLUSTER_RELEASED)/final.def $(SPEED_CLUSTER_RELEASED_BUMPS); do \
 	    test -f $$file || { echo "missing $$file"; exit 1; }; \
 	done
+	@mkdir -p $(SPEED_CLUSTER)/reports
 	python3 flow/cluster_1ghz/compare_abstract.py $(SPEED_CLUSTER_RELEASED)/final.def $(SPEED_CLUSTER)/final.def \
 	    --bumps $(SPEED_CLUSTER_RELEASED_BUMPS) $(SPEED_CLUSTER)/bumps.toml --report $(SPEED_CLUSTER)/reports/abstract.rpt
 
