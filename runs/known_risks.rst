@@ -170,3 +170,9 @@ no longer equals its source. The hand-offs take the layouts as they are, so
 they do not copy them again, and the manifest check stops on the stale copy
 (seen in the release 1.2.1 run, runs/release_1_2.rst). A release from an
 empty build folder does not meet this.
+
+A target that works on a build made step by step can still miss a file
+that only a hand-run target made there. The 2.0 release run from an empty
+build folder found two such files in ``make signoff-1ghz`` (the 1 GHz
+cluster's bump list and its reports folder, ``runs/release_2_0.rst``).
+Each release run starts from an empty build folder for that reason.

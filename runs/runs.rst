@@ -333,3 +333,13 @@ is in the file named in the last column.
      - 0 (sampled windows)
      - 2,714
      - speed_1ghz.rst
+   * - both levels, 1.0, 1.1, 1.2.1 and 2.0
+     - 510d6d3, 19ce45b
+     - release 2.0 run from a clean checkout with the limits beside it and an empty build folder: ``make signoff``, ``make signoff-eco1`` and ``make signoff-eco2`` at 510d6d3, ``make signoff-1ghz`` at 19ce45b after two runs had each stopped in an own check on a file that no step made (44d51a3, 19ce45b), all with the release bars, then ``make handoff``; SIGNOFF PASS at all eight configurations, every own check passes on all four builds
+     - +52.0, +174.2; +11.6, +174.2; +11.2, +174.2; +33.1, +56.6 (sign-off)
+     - 0
+     - +11.7, +13.0; +12.7, +13.0; +12.7, +13.0; +14.7, +12.0 (sign-off)
+     - 
+     - 0
+     - 3,055, 2,704; 3,142, 2,729; 3,142, 2,729; 3,192, 2,714
+     - release_2_0.rst

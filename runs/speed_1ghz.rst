@@ -689,12 +689,11 @@ on typical-only SRAM views. No chip-level timing exists.
 What was not run
 ----------------
 
-- No release run of 2.0: ``make signoff-1ghz SIGNOFF_OPTIONS=--release``
-  from a clean checkout, with ``make signoff``, ``make signoff-eco1``,
-  ``make signoff-eco2`` and ``make handoff`` beside it, is still to be
-  made. The sign-off runs above were made with ``--record`` on the
-  integration build, so their record check was not applicable, and the
-  hand-off above was made on the same build.
+- The sign-off runs above were made with ``--record`` on the integration
+  build, so their record check was not applicable there. The release run
+  (``runs/release_2_0.rst``) made both levels again from a clean checkout
+  and an empty build folder; its figures equal those above, and both
+  record checks passed against ``runs/signoff.csv``.
 - The deck checks the windows that sign-off draws, as at 850 MHz. Power and
   IR rest on typical-only SRAM views and are estimates.
 - The SRAM gates' activity is the RTL workload run's. The state memory
