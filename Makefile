@@ -31,6 +31,12 @@ define checksum
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+# $(call gds_inputs,FILES): fails on a missing input, then checksums
+define gds_inputs
+@for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+$(call checksum,$@,$(1),$(TOOL_VERSIONS))
+endef
+
 # sources
 COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
 CORE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/mem/*.v rtl/core/*.v))
@@ -93,7 +99,15 @@ $(eval $(call core_stage,finish,$(CORE)/eco.odb,final))
 $(CORE)/final.spef: $(CORE)/final.odb
 
 # core GDS: the kit's cells merged under the final DEF
-$(CORE)/final.gds: $(CORE)/final.odb flow/core/gds.py
+KIT_CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+    asap7sc7p5t_28_L_1x_220121a.lef)
+CORE_GDS_LEFS := $(KIT_CELL_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeram_256x64.lef \
+    fakeram7_128x64.lef fakeregfile_64x64.lef)
+
+$(CORE)/gds.sha256: $(CORE)/final.odb FORCE
+	$(call gds_inputs,$(CORE)/final.def $(CORE_GDS_LEFS) flow/core/gds.py)
+
+$(CORE)/final.gds: $(CORE)/gds.sha256
 	DEF=$(CORE)/final.def GDS=$@ klayout -zz -r flow/core/gds.py > $(CORE)/logs/gds.log 2>&1 || { tail -20 $(CORE)/logs/gds.log; exit 1; }
 
 # The picture is of the routed core before the fillers, which would hide the cells.
@@ -179,7 +193,10 @@ $(eval $(cluster_finish))
 # written from the abstract alone.
 CORE_GDS := $(wildcard $(CORE)/final.gds)
 
-$(CLUSTER)/final.gds: $(CLUSTER)/final.odb flow/cluster/gds_merge.py $(CORE_GDS)
+$(CLUSTER)/gds.sha256: $(CLUSTER)/final.odb $(CORE_GDS) FORCE
+	$(call gds_inputs,$(CLUSTER)/final.def $(KIT_CELL_LEFS) $(CORE_VIEWS)/ncc_core.lef $(CORE_GDS) flow/cluster/gds_merge.py)
+
+$(CLUSTER)/final.gds: $(CLUSTER)/gds.sha256
 	DEF=$(CLUSTER)/final.def GDS=$@ CORE_LEF=$(CORE_VIEWS)/ncc_core.lef CORE_GDS="$(CORE_GDS)" \
 	    klayout -zz -r flow/cluster/gds_merge.py > $(CLUSTER)/logs/gds.log 2>&1 || { tail -20 $(CLUSTER)/logs/gds.log; exit 1; }
 

@@ -162,14 +162,52 @@ sign-off (+11.6 ps in 1.1).
 Build
 -----
 
-The GDS merges of both levels and of the ECOs go by file dates, not by the
-content of their inputs as the layout stages do. A checkout newer than its
-build folder therefore streams the GDS files again. They keep every layer,
-but their header carries a new date, so a copy made from an earlier stream
-no longer equals its source. The hand-offs take the layouts as they are, so
-they do not copy them again, and the manifest check stops on the stale copy
-(seen in the release 1.2.1 run, runs/release_1_2.rst). A release from an
-empty build folder does not meet this.
+Every GDS merge follows the content of its inputs, as the layout stages
+do. The 1.0 core and cluster, the 1.1 and 1.2 cores and clusters and the
+1 GHz core and cluster each keep a stamp beside the GDS (``gds.sha256``).
+It holds the sums of the DEF that is streamed, the LEF files and core GDS
+that the merge reads, the merge script and the tool versions, and is
+rewritten only when one of them changes. The GDS depends on the stamp
+alone, so a checkout newer than its build folder no longer streams it
+again. Before, the core merges and the 1.0 cluster merge went by file
+dates. A new stream kept every layer but took new dates, so the hand-off's
+copy of the earlier stream no longer equalled its source and the manifest
+check stopped on it (seen in the release 1.2.1 run).
+
+A build folder made before this change has no GDS stamps, so its first
+make of each GDS streams it once more. The sign-off runs in that folder
+recorded the earlier stream and must run again before its next hand-off.
+
+We checked the core merge (``make gds-core``) on the working tree on top
+of commit 74ec578. The integration build folder holds no 1.0 layouts, so
+the 1.0 core from the build folder of the 2.0 release run (Release 2.0)
+was copied to a scratch folder, whose stage checksums all matched the
+working tree. Each make ran with the synthesis and layout commands
+replaced by ``false``, so that a stage that was due would have stopped
+it. None was.
+
+.. list-table:: make gds-core on the copied 1.0 core
+   :header-rows: 1
+
+   * - before the make
+     - GDS
+   * - no stamp yet
+     - merged (13.5 s), nothing else ran
+   * - nothing changed
+     - not merged
+   * - ``touch`` of ``final.def`` and ``final.odb``
+     - not merged, stamp unchanged
+   * - a comment line appended to ``final.def``
+     - merged again (10.2 s)
+
+The first merge differed from the release run's stream only in the
+library and cell dates, 178 of its 4,556,484 records. Note that
+``make -n`` lists every stage behind a forced stamp as if it ran, because
+a dry run takes each such stamp as rewritten. Here it listed synthesis and
+all nine core stages before the merge although none was due, so it cannot
+tell whether a GDS is up to date. The cluster merges and the 1.1, 1.2 and
+1 GHz core merges were not run. Their stamps were seen only in
+``make -n signoff-1ghz signoff-eco1 signoff-eco2 handoff``.
 
 A target that works on a build made step by step can still miss a file
 that only a hand-run target made there. The 2.0 release run from an empty

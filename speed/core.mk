@@ -72,7 +72,10 @@ eco-core-1ghz: $(SPEED_CORE)/eco.odb
 finish-core-1ghz: $(SPEED_CORE)/final.odb
 
 # GDS, with the SLVT cells' layouts beside those of RVT and LVT
-$(SPEED_CORE)/final.gds: $(SPEED_CORE)/final.odb $(SPEED_FLOW)/gds.py
+$(SPEED_CORE)/gds.sha256: $(SPEED_CORE)/final.odb FORCE
+	$(call gds_inputs,$(SPEED_CORE)/final.def $(CORE_GDS_LEFS) $(SPEED_SLVT_LEF) $(SPEED_FLOW)/gds.py)
+
+$(SPEED_CORE)/final.gds: $(SPEED_CORE)/gds.sha256
 	DEF=$(SPEED_CORE)/final.def GDS=$@ klayout -zz -r $(SPEED_FLOW)/gds.py > $(SPEED_CORE)/logs/gds.log 2>&1 || \
 	    { tail -20 $(SPEED_CORE)/logs/gds.log; exit 1; }
 

@@ -82,7 +82,10 @@ $(ECO1_CORE)/final.odb: $(ECO1_CORE)/final.sha256
 
 $(ECO1_CORE)/final.def $(ECO1_CORE)/final.v $(ECO1_CORE)/final.spef: $(ECO1_CORE)/final.odb
 
-$(ECO1_CORE)/final.gds: $(ECO1_CORE)/final.odb flow/core/gds.py
+$(ECO1_CORE)/gds.sha256: $(ECO1_CORE)/final.odb FORCE
+	$(call gds_inputs,$(ECO1_CORE)/final.def $(CORE_GDS_LEFS) flow/core/gds.py)
+
+$(ECO1_CORE)/final.gds: $(ECO1_CORE)/gds.sha256
 	DEF=$(ECO1_CORE)/final.def GDS=$@ klayout -zz -r flow/core/gds.py > $(ECO1_CORE)/logs/gds.log 2>&1 || { tail -20 $(ECO1_CORE)/logs/gds.log; exit 1; }
 
 # views, one corner a session, with the 1.0 script

@@ -122,7 +122,10 @@ $(ECO2_CORE)/final.odb: $(ECO2_CORE)/final.sha256
 
 $(ECO2_CORE)/final.def $(ECO2_CORE)/final.v $(ECO2_CORE)/final.spef: $(ECO2_CORE)/final.odb
 
-$(ECO2_CORE)/final.gds: $(ECO2_CORE)/final.odb flow/core/gds.py
+$(ECO2_CORE)/gds.sha256: $(ECO2_CORE)/final.odb FORCE
+	$(call eco2_inputs,$(ECO2_CORE)/final.def $(CORE_GDS_LEFS) flow/core/gds.py)
+
+$(ECO2_CORE)/final.gds: $(ECO2_CORE)/gds.sha256
 	DEF=$(ECO2_CORE)/final.def GDS=$@ klayout -zz -r flow/core/gds.py > $(ECO2_CORE)/logs/gds.log 2>&1 || \
 	    { tail -20 $(ECO2_CORE)/logs/gds.log; rm -f $@; exit 1; }
 
