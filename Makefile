@@ -481,3 +481,8 @@ include speed/checks.mk
 include speed/release.mk
 include speed/handoff.mk
 include checks/survivors.mk
+include derivative/sources.mk
+include derivative/core.mk
+include derivative/cluster.mk
+include derivative/checks.mk
+include derivative/release.mk

@@ -1,0 +1,1 @@
+../core_1ghz/abstract.tcl

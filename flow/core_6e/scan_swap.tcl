@@ -1,0 +1,1 @@
+../core_1ghz/scan_swap.tcl
