@@ -306,7 +306,8 @@ TEST_STEPS := design-cluster design-cluster-eco1 design-cluster-eco2 design-core
     design-core-1ghz design-cluster-1ghz stitch-core-1ghz equiv-core-1ghz early-core-1ghz check-floorplan-1ghz \
     check-abstract-1ghz-selftest check-abstract-cluster-1ghz-selftest speed-window-selftest speed-bench-850 speed-bench-1ghz \
     proof-sram-gating proof-sram-gating-selftest check-latency-1ghz check-latency-1ghz-selftest own-checks-1ghz-selftest speed-handoff-selftest \
-    survivor-tests survivor-tests-selftest
+    survivor-tests survivor-tests-selftest \
+    design-core-6e design-cluster-6e stitch-core-6e equiv-core-6e early-core-6e check-floorplan-6e
 TEST_JOBS := 5
 TEST_RESULTS := $(BUILD)/test
 

@@ -68,7 +68,10 @@ eco-core-6e: $(SIX_CORE)/eco.odb
 finish-core-6e: $(SIX_CORE)/final.odb
 
 # GDS, with the SLVT cells' layouts beside those of RVT and LVT
-$(SIX_CORE)/final.gds: $(SIX_CORE)/final.odb $(SIX_FLOW)/gds.py
+$(SIX_CORE)/gds.sha256: $(SIX_CORE)/final.odb FORCE
+	$(call gds_inputs,$(SIX_CORE)/final.def $(CORE_GDS_LEFS) $(SIX_SLVT_LEF) $(SIX_FLOW)/gds.py)
+
+$(SIX_CORE)/final.gds: $(SIX_CORE)/gds.sha256
 	DEF=$(SIX_CORE)/final.def GDS=$@ klayout -zz -r $(SIX_FLOW)/gds.py > $(SIX_CORE)/logs/gds.log 2>&1 || \
 	    { tail -20 $(SIX_CORE)/logs/gds.log; exit 1; }
 

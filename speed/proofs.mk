@@ -73,14 +73,16 @@ proof-sram-gating-selftest:
 	checks/expect_failure.sh 'FAIL proof ncc_regfile_64x64: not proved;Failed to prove equivalence of partition' \
 	    $(PROOF_MAKE) proof-sram-gate-ncc_regfile_64x64 PROOF_FOLDER=$(PROOF_BAD) PROOF_RTL=$(PROOF_BAD)/rtl
 
-# latency from ev_in to the first state memory write
+# latency from ev_in to the first state memory write, at the period of
+# LATENCY_PERIOD (ns)
 LATENCY := $(PROOFS)/latency
+LATENCY_PERIOD ?= 1.0
 
 # $(call latency_run,FOLDER,FILES) runs the latency testbench on FILES and
 # passes only on LATENCY PASS.
 define latency_run
 	@mkdir -p $(1)
-	@printf '%s\n' $(2) checks/latency_tb.sv +period_ns=1.0 > $(1)/latency.f
+	@printf '%s\n' $(2) checks/latency_tb.sv +period_ns=$(LATENCY_PERIOD) > $(1)/latency.f
 	@$(call simulate,$(1)/latency.f,latency_tb,1) > $(1)/latency.log 2>&1; \
 	status=$$?; \
 	grep -E '^(latency|LATENCY)' $(1)/latency.log; \

@@ -1,0 +1,1 @@
+../cluster_1ghz/gds_merge.py

@@ -1,0 +1,1 @@
+../cluster_1ghz/ports.tcl
