@@ -125,6 +125,52 @@ The split comes from the release run's power reports (per-instance power of
 the estimates in the core's locked limits; the cluster's run counts each
 core at the 54.29 mW of the core's own run.
 
+Targets
+-------
+
+The tables above leave out some of the plan's targets. Their 1.0 figures
+come from the release 2.0 run, from a clean checkout with an empty
+build folder (``runs/release_2_0.rst``), which built and signed off 1.0 at
+510d6d3. Where this record gives a figure too, the two runs agree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - source
+     - 1.0
+   * - mesh ports 530 ps, ring ports 2.5 ns
+     - budgets as locked
+     - sign-off
+     - met, port skew 13.2 ps at SS (limit 58.8)
+   * - core outline
+     - 56% utilization, at most 15,520 um2
+     - sign-off goals
+     - 139.48 x 111.24 um, 15,516 um2
+   * - channels between cores
+     - 10 um
+     - cluster floorplan check
+     - 7.56 um
+   * - scan chains
+     - 800 flops
+     - scan shift simulation
+     - core 7 x 562 to 564 and 1 x 101 (ring_clk); spine 5 x 746 to 749 and
+       1 x 101 (ring_clk); all 70 shift through
+   * - first accumulate after ``ev_in``
+     - 10 cycles
+     - core bench, mirror_credits
+     - 8 cycles
+   * - accumulates per engine and cycle
+     - 0.975
+     - workload runs
+     - core 1.000, cluster 0.991 (four engines)
+   * - cells as placed, fillers left out
+     - the plan's sizes
+     - release layouts, sign-off
+     - core 19,622 and 3,105 taps; spine 16,264 and 4,697 taps; cluster
+       202,777
+
 What was not run
 ----------------
 

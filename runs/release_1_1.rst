@@ -99,6 +99,58 @@ flat; SLVT 0%; 8 core and 70 cluster chains shift through; the four-state
 runs of the patched RTL pass. The flat report equals the integration
 build's line for line.
 
+Targets
+-------
+
+The tables above leave out some of the plan's targets and the clock
+figures at FF. Their 1.1 figures come from the release 2.0 run, from a
+clean checkout with an empty build folder (``runs/release_2_0.rst``), which
+built and signed off 1.1 at 510d6d3. Where this record gives a figure too,
+the two runs agree. "Unchanged" means as in release 1.0
+(``runs/release.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - source
+     - 1.1
+   * - mesh ports 530 ps, ring ports 2.5 ns
+     - budgets as locked
+     - sign-off
+     - met
+   * - H-tree tap arrivals
+     - within 15 ps
+     - clock check
+     - 1.4 ps (SS), 1.6 ps (FF)
+   * - skew over the cluster
+     - 100 ps
+     - clock check
+     - 31.6 ps (SS), 39.6 ps (FF)
+   * - channels between cores
+     - 10 um
+     - cluster floorplan check
+     - unchanged
+   * - scan chains
+     - 800 flops
+     - scan shift simulation
+     - core chains 3 to 5 hold 568 to 570 with the 15 new flops; all 70 shift
+       through
+   * - first accumulate after ``ev_in``
+     - 10 cycles
+     - core bench, mirror_credits
+     - unchanged
+   * - accumulates per engine and cycle
+     - 0.975
+     - workload runs
+     - core 1.000, cluster 0.991
+   * - cells as placed, fillers left out
+     - the plan's sizes
+     - release layouts, sign-off
+     - core 20,384 (762 added, 243 of them spares); spine 225 added (200
+       spares, 25 ties)
+
 What was not run
 ----------------
 
