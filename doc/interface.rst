@@ -6,7 +6,8 @@ cluster (``ncc_cluster``) and of its hardened core partition (``ncc_core``). It
 is written so that the design can be verified from it. Bit ranges are
 ``[msb:lsb]``, all counters wrap, and signed fields are two's complement.
 ``N`` is the number of neuron engines in a core (parameter ``NUM_ENGINES``,
-3 to 6).
+3 to 6). Releases 1.x and 2.0 have four engines, and release 3.0, the
+six-engine derivative, has six (see Six-engine derivative).
 
 Clocks and resets
 -----------------
@@ -17,8 +18,9 @@ Clocks and resets
    * - signal
      - description
    * - ``clk``
-     - core clock, 1176 ps (850 MHz), or 1000 ps in the 1 GHz speed grade
-       (release 2.0). Every router, core and engine register.
+     - core clock, 1176 ps (850 MHz, releases 1.x and 3.0), or 1000 ps in
+       the 1 GHz speed grade (release 2.0). Every router, core and engine
+       register.
    * - ``ring_clk``
      - configuration ring clock, 5.0 ns, asynchronous to ``clk``.
    * - ``rst_n``
@@ -49,6 +51,13 @@ which a ring node sees its clk domain up take 10 ``clk`` cycles instead of
 cycles instead of 4.25n. Bounds that this document gives in
 ``clk`` cycles for such timings are stated for both grades where they
 differ.
+
+Release 3.0 has the function of release 2.0 at the 850 MHz period. Its
+``ring_clk`` cycle is 4.25 ``clk`` cycles again, so every timing that this
+document gives for both grades takes the 1.x figure in 3.0. Its counters
+take their events one cycle late, as in 2.0 (see Where requests meet), and
+its SAT window after a clk reset is given in ``clk`` cycles and in ns under
+Saturation flags.
 
 Reset of the clk domain alone
   Clears the router, distributor, merge, the core pipelines, queues, the
@@ -281,7 +290,38 @@ modulo the table's depth (upper bits are ignored).
 
 A select that names no table of this core (4 + e or 10 + e with e >= N) is
 counted in ``ERR_OTHER``. A write to it changes nothing, and a read of it is
-answered with data 0.
+answered with data 0. With six engines (release 3.0) every one of the 16
+selects names a table, so no table packet is counted in ``ERR_OTHER`` there.
+
+.. list-table:: Engine tables by engine count
+   :header-rows: 1
+
+   * - N
+     - weight banks 0 to N - 1
+     - state memories 0 to N - 1
+     - selects of absent tables
+   * - 3
+     - 4 to 6
+     - 10 to 12
+     - 7 to 9, 13 to 15
+   * - 4 (releases 1.x, 2.0)
+     - 4 to 7
+     - 10 to 13
+     - 8, 9, 14, 15
+   * - 5
+     - 4 to 8
+     - 10 to 14
+     - 9, 15
+   * - 6 (release 3.0)
+     - 4 to 9
+     - 10 to 15
+     - none
+
+The engine count can be read at the ports this way. With no half pending, a
+half 1 write to each of selects 4 to 15 is counted in ``ERR_HALF`` for a
+present table and in ``ERR_OTHER`` for an absent one, so ``ERR_HALF`` rises
+by 2N and ``ERR_OTHER`` by 12 - 2N (12 and 0 in release 3.0). Nothing is
+written.
 
 Writes
   A 32-bit table is written by one packet with half 0. A packet with half 1
@@ -393,6 +433,8 @@ Fan-in entry word (table 1)
   A type 3 entry gives one round, in which each engine in the mask gets
   neuron n with local = the local axon. Mask bits of engines that do not
   exist, and items of types 0 and 1 that name an engine e >= N, are ignored.
+  With six engines every mask bit names an engine, and only items naming
+  engine 6 or 7 are ignored.
 
 Issue rules
   Each engine takes at most one item a cycle. Items of a type 0 or 1 entry
@@ -403,6 +445,29 @@ Issue rules
   it (see the mirror link). A partner-bound item reads its weight from its
   engine's bank in this core and sends ``(e, n, weight)`` to the partner
   instead of accumulating it here.
+
+  A type 2 or 3 entry issues one round a cycle, one item to every engine in
+  its mask, and the next entry's first round can issue in the next cycle, so
+  these types reach one accumulate per engine and cycle. A type 0 or 1
+  entry carries four items, so it gives at most four a cycle whatever the
+  engine count. A received mirror word takes its engine's slot from either,
+  and partner-bound items and rounds go at one a cycle, as above.
+
+  .. list-table:: Local accumulates a cycle, at most
+     :header-rows: 1
+
+     * - entry type
+       - N engines
+       - four engines (1.x, 2.0)
+       - six engines (3.0)
+     * - 0, 1 (items)
+       - the smaller of 4 and N
+       - 4
+       - 4
+     * - 2, 3 (engine mask)
+       - N, with every mask bit set
+       - 4
+       - 6
 
 State word (tables 10 + e)
   .. list-table::
@@ -468,10 +533,14 @@ Fire sweep, for each neuron with group g
   group and bits 4..0 are kept. A neuron number ``64e + n`` below 256 that
   fires sets its bit in the fired-neuron bitmap. Neurons at 256 and above
   (engines 4 and 5) are readout only: they fire as their model says, but never
-  reach the fan-out.
+  reach the fan-out. With six engines (release 3.0) these are neurons 256 to
+  383, and their results are read from their state words (tables 14 and 15),
+  fired flag included.
 
 Fan-out directory word (table 2)
-  Indexed by the fired neuron number ``64e + n``.
+  Indexed by the fired neuron number ``64e + n``. The directory has 256
+  entries, one for each neuron of engines 0 to 3, and none for engines 4
+  and 5.
 
   .. list-table::
      :header-rows: 1
@@ -601,7 +670,9 @@ eight credits cover one word a cycle.
 A partner-bound item leaves on ``mir_tx`` in the cycle in which a local item
 issued with it is written to the state memory. The receiver does not check
 the step number of a marker, and it takes and discards, without a count, a
-current word that names an engine it does not have.
+current word that names an engine it does not have. With six engines, words
+for engines 0 to 5 are integrated, and only those naming engine 6 or 7 are
+discarded.
 
 Core ports (ncc_core)
 ---------------------
@@ -858,7 +929,8 @@ returns 0.
    * - 0x08
      - ERR_OTHER
      - counter
-     - type 6 and 7 packets and absent tables
+     - type 6 and 7 packets and absent tables (with six engines no table is
+       absent)
    * - 0x09
      - TAG_MISS
      - counter
@@ -867,7 +939,8 @@ returns 0.
      - SAT (release 1.1, clearing changed in 1.2)
      - sticky, write one to clear
      - [N-1:0] accumulate clamped in engine e, [8+N-1:8] fire sweep clamped
-       in engine e, the rest 0. A write clears the bits that are 1 in its data
+       in engine e, the rest 0 ([5:0] and [13:8] with six engines, see SAT
+       bits). A write clears the bits that are 1 in its data
        (release 1.2; in release 1.1 a write of any value clears every bit); a
        clk reset clears all. See Saturation flags below. Release 1.0 has no
        register here.
@@ -947,6 +1020,23 @@ engine and stays set until it is cleared.
    * - all others, and the bits of absent engines
      - never (read 0)
 
+.. list-table:: SAT bits with six engines (release 3.0)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[5:0]``
+     - accumulate clamped, bit e for engine e (0 to 5)
+   * - ``[7:6]``
+     - 0
+   * - ``[13:8]``
+     - fire sweep clamped, bit 8 + e for engine e (0 to 5)
+   * - ``[15:14]``
+     - 0
+
+With four engines bits ``[7:4]`` and ``[15:12]`` read 0. Engines 4 and 5
+set their bits as every engine does, readout only or not.
+
 A sum that lands exactly on a limit is not a clamp. For example, with I at
 2^23 - 16, a weight of 15 leaves I at 2^23 - 1 and sets nothing, while a
 weight of 16 clamps I to 2^23 - 1 and sets bit e. A neuron whose model is off
@@ -1008,6 +1098,30 @@ Clearing writes around a clk reset
   comes from a packet accepted before its acknowledge. After the window, SAT
   reads only clamps made after the reset.
 
+  The window is counted in ``clk`` cycles and the bound mixes both clocks,
+  so both are given in ns below. Release 3.0 has the 2.0 logic at the 1.x
+  periods, which gives it the 1.x figures.
+
+  .. list-table:: Repeated writes and the SAT window after a clk reset
+     :header-rows: 1
+
+     * - release
+       - ``clk``
+       - last repeated write, at most
+       - window
+     * - 1.1, 1.2
+       - 1176 ps
+       - 33 cycles (20 x 1176 ps + 3 x 5 ns = 38.5 ns)
+       - 64 cycles, 75.3 ns
+     * - 2.0
+       - 1000 ps
+       - 35 cycles (20 x 1000 ps + 3 x 5 ns = 35 ns)
+       - 64 cycles, 64 ns
+     * - 3.0
+       - 1176 ps
+       - 33 cycles (38.5 ns)
+       - 64 cycles, 75.3 ns
+
   Edge case (release 1.2): a write-back that spans a clk reset, that is, a
   read before the reset and the write of its value performed after the
   window, clears the post-reset clamps in the bits that the earlier read
@@ -1053,7 +1167,8 @@ Where requests meet
        is lost. Releases 1.0 to 1.2 count an event in the cycle it happens.
        The 1 GHz grade (release 2.0) counts it one cycle later, so there an
        event in the cycle before the write is lost and one in the write's
-       own cycle is counted. Every later event is counted.
+       own cycle is counted. Release 3.0 counts as 2.0 does, one 1176 ps
+       cycle after the event. Every later event is counted.
    * - a second table read before the first response has gone
      - dropped and counted in ``ERR_READ``
    * - a table-write half and a clk reset
@@ -1080,3 +1195,53 @@ Where requests meet
        (release 1.2)
      - clears post-reset clamps in the bits that the earlier read returned
        as 1; keeps the others
+
+Six-engine derivative
+---------------------
+
+Release 3.0 is the release 2.0 function with N = 6 in every core of the
+cluster, at a ``clk`` period of 1176 ps and a ``ring_clk`` period of 5 ns.
+Every port of ``ncc_core`` and ``ncc_cluster`` keeps its name and width, the
+register map keeps its addresses, and packet and mirror formats are
+unchanged. The six engines show only in what the fields carry. ``STATUS``
+and the counters have no field of an engine, and ``STATUS.idle`` waits for
+all six.
+
+.. list-table:: What the ports see with six engines
+   :header-rows: 1
+
+   * - item
+     - four engines (1.x, 2.0)
+     - six engines (3.0)
+   * - engine tables (selects)
+     - weight banks 4 to 7 and state memories 10 to 13, with 8, 9, 14 and
+       15 absent (counted in ``ERR_OTHER``, read as 0)
+     - weight banks 4 to 9 and state memories 10 to 15, none absent
+   * - neurons
+     - 0 to 255, every one with a fan-out directory entry
+     - 0 to 383, of which 256 to 383 (engines 4 and 5) are readout only,
+       since the fan-out directory keeps 256 entries
+   * - local accumulates a cycle, types 0 and 1
+     - up to 4
+     - up to 4
+   * - local accumulates a cycle, types 2 and 3
+     - up to 4
+     - up to 6
+   * - engine mask of types 2 and 3
+     - bits 4 and 5 ignored
+     - every bit used
+   * - engine field of items and mirror words
+     - 4 to 7 ignored or discarded
+     - 6 and 7 ignored or discarded
+   * - ``SAT`` (from release 1.1)
+     - ``[3:0]`` and ``[11:8]``
+     - ``[5:0]`` and ``[13:8]``
+   * - counters
+     - event counted in its own cycle (1.x) or one cycle later (2.0)
+     - one cycle later, as 2.0
+   * - SAT window after a clk reset
+     - 64 ``clk`` cycles
+     - 64 ``clk`` cycles, 75.3 ns (Saturation flags)
+   * - fire sweep
+     - 64 neurons an engine, one a cycle, all engines at once
+     - the same

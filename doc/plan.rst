@@ -926,3 +926,251 @@ spare sets of 1.1 are placed after the H-tree. The project's abstract
 comparisons show the 2.0 core's signal pins, pin order and outline equal to
 1.0's, and the cluster's whole abstract (outline, every pin, supplies and
 bumps) equal to 1.0's. The cores' supply straps may differ.
+
+Six-engine derivative (release 3.0)
+-----------------------------------
+
+Release 3.0 is the 2.0 function with six engines in every core, at 850 MHz
+again (``clk`` 1176 ps, ``ring_clk`` 5 ns), and every target of the
+four-engine cluster stands. The RTL is ``rtl_1ghz`` with one patch that
+sets the core's default ``NUM_ENGINES`` to 6, applied by make to a copy of
+the sources under ``build/6e``, and the cluster's cores take that default.
+Each core then holds 16 SRAMs, and neurons 256 to 383 (engines 4 and 5) are
+readout only, since the fan-out directory keeps its 256 entries. Entries of
+types 2 and 3 drive every engine in their mask and reach six accumulates a
+cycle, while entries of types 0 and 1 carry four items and give at most
+four (Interface specification, Six-engine derivative). The workload run
+must show at least 0.975 accumulates per engine and cycle with six engines
+found at the ports. The core is laid out anew in a wider outline of 1.0's
+height, and the cluster anew around it. The 850 MHz and 1 GHz releases keep
+their sources, flows and builds, and 3.0 is signed off in configurations of
+its own, ``ncc_core_6e`` and ``ncc_cluster_6e``.
+
+Sizes
+~~~~~
+
+.. list-table:: Memories of the six-engine core
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - area (um2)
+   * - weight banks and fan-in entries
+     - fakeram_256x64
+     - 7
+     - 4,916
+   * - fan-in and fan-out directories
+     - fakeram7_256x32
+     - 2
+     - 702
+   * - fan-out entries
+     - fakeram7_128x64
+     - 1
+     - 361
+   * - state memories
+     - fakeregfile_64x64
+     - 6
+     - 1,404
+   * - all
+     -
+     - 16
+     - 7,384
+
+The first synthesis of the six-engine core (``make synth-core-6e``,
+``build/6e``) is set beside that of 2.0 below. We count the standard cells
+as the synthesized area less the SRAM outlines. Synthesis gives the SRAMs a
+somewhat smaller area of its own (7,224 um2 here, 5,389 um2 in 2.0), which
+would make the cells 3,162 and 2,553 um2 and the growth the same within
+half a percent, so the factor from synthesis to the routed core holds as
+long as both releases are counted alike. The routed 2.0 core held 1.35
+times its synthesized cells in cells and taps, and the six-engine core is
+planned with the same factor.
+
+.. list-table:: Core sizes
+   :header-rows: 1
+
+   * - figure
+     - 2.0 core
+     - six-engine core
+   * - cells after synthesis, SRAMs included
+     - 16,759 (``build/1ghz``)
+     - 20,945 (``build/6e``)
+   * - area after synthesis
+     - 7,941.7 um2
+     - 10,385.8 um2
+   * - SRAM outlines
+     - 5,511 um2
+     - 7,384 um2
+   * - standard cells (area less SRAM outlines)
+     - 2,431 um2
+     - 3,002 um2, 1.235 times 2.0's
+   * - cells and taps as routed
+     - 3,282 um2, 1.35 times the synthesized cells (release 2.0)
+     - about 4,050 um2 (estimate, 1.35 times)
+   * - outline
+     - 139.482 x 111.24 um
+     - 185.382 x 111.24 um
+
+Outline
+~~~~~~~
+
+The height is 1.0's, 110.16 um of rows and two margin rows of 0.54 um,
+111.24 um in all. The cluster's row step of 118.8 um, its 7.56 um channels,
+the spine, the pin edge and the positions of the H-tree's taps therefore
+stay as they are, and only the width follows the engines. About 4,050 um2
+of cells and taps and 7,384 um2 of SRAM, 11,434 um2, fill 56% of the rows at
+a width of 185.35 um. The site count must be odd, as in 1.0, and the
+nearest odd count is 3,433 sites, 185.382 um. On the floorplan check's
+measure, the whole 20,622 um2 outline with its margin rows, the same
+content is 55.4%, inside the check's two points.
+
+The figure of 4,050 um2 is an estimate. Once the first full pass has routed,
+the width is derived again in the same way: its cells and taps without
+fillers, plus 7,384 um2, over 0.56 and 110.16 um, rounded to the nearest odd
+site count. That outline then joins the core's limits as a goal for its die
+area.
+
+Core floorplan
+~~~~~~~~~~~~~~
+
+The floorplan follows the data flow from the pins eastwards. The interface
+logic stands in a 12 um strip along the spine-facing edge, which is west in
+the abstract. The table column comes next: the fan-in directory (MY) and
+the fan-in entries (R0) flush with the north edge, the fan-out directory
+and entries flush with the south edge, each pair facing across a 13 um
+table channel. Three engine columns of two engines follow, engines 0 to 2
+in the north row and engines 3 to 5 in the south row. Each engine is a
+weight bank (MY) and a state memory (R0) facing the engine's logic across
+a channel of its own, about 19.9 um at this width against 19.5 um in the
+1.0 outline, and the last state memory has its back on the east edge.
+
+The band of 26 um between the stacked SRAMs carries every east-west wire,
+because the SRAMs block M1 to M4. About 680 nets pass the first engine
+column on their way to the four engines behind it (an estimate), against
+about 545 M4 tracks in the band, which also holds the core's clock trunk.
+The band is the new floorplan's main risk, so the global route of the first
+placement measures its use before the outline is fixed.
+
+Cluster floorplan
+~~~~~~~~~~~~~~~~~
+
+The cluster keeps 1.0's arrangement: two columns of four cores around the
+29.862 um spine, the left column MY and the right R0, with 1.0's margins.
+Two 185.382 um cores, the spine and two margins of 1.296 um make it
+403.218 um wide, and the four rows keep it 471.96 um tall. The spine width
+that keeps sites and the M1, M3 and M5 tracks aligned in both orientations
+comes out at 29.862 um again for this core width, and the layout gives the
+exact outline. The N and S mesh pins stay at the spine's ends and the E and
+W pins at mid-height on the side edges. The E and W buses now cross
+185 um of core on either side on M6, with their repeaters in the middle
+channel. The ring, scan, ``clk`` and resets stay on the south edge, with
+``clk`` on the spine's centre line. The bumps keep 1.0's lattice of about
+36 um a rail, rounded to the wider outline, which gives eleven columns and
+thirteen rows, 143 bumps a rail against 117.
+
+Clock budget
+~~~~~~~~~~~~
+
+The cluster's limit of 595 ps from its pin to the latest flop or SRAM clock
+at SS stands. The taps keep their positions relative to the spine, so the
+H-tree is built as in 2.0 and gives them about 244 ps, and the rest of the
+limit goes to the core's own tree. That tree gets 340 ps from the tap to
+its latest clock pin. In 2.0 the latest clock pin was at 578.3 ps in the
+release's flat clock check, with the taps near 244 ps, so the core's tree
+took about 334 ps over 139.5 um. Here it must reach 46 um further east. It
+is built with matched branches from the tap to the three engine columns,
+and each SRAM's clock gate sits at leaf level beside its macro.
+
+.. list-table:: Clock budget of the six-engine cluster (SS)
+   :header-rows: 1
+
+   * - segment
+     - 2.0
+     - budget
+     - limit
+   * - pin to the eight taps
+     - 241.9 to 243.8 ps (cluster run 6)
+     - about 244 ps, as 2.0's H-tree
+     -
+   * - tap to the latest clock pin inside a core
+     - about 334 ps
+     - 340 ps
+     -
+   * - pin to the latest flop or SRAM clock
+     - 578.3 ps (release's flat clock check)
+     - 584 ps
+     - 595 ps
+
+If the core cannot meet 340 ps, the tree above the taps is made faster, the
+spine's leaf chains are balanced again to the cores' new mean insertion
+delay, and the flat hold and port budget checks are run again. The
+unshared branches, from the row node to the latest core clock pin, grow to
+about 390 ps, and 5% of that on each side stays within the 40 ps skew
+allowance of the port budgets.
+
+Core ports
+~~~~~~~~~~
+
+The core takes 1.0's port budgets at 850 MHz unchanged, in 1.0's
+constraints (table in Core port budgets). The period, the spine, the pin
+edge and the position of every pin are those of 1.0, and each port is
+still registered next to its pin, so neither side of a port path grows
+with the wider core. The budgets are checked in the eight placed contexts
+of the new cluster by the flat timing check.
+
+IR drop and power
+~~~~~~~~~~~~~~~~~
+
+The IR shares stay at 1.0% inside the core and 1.5% for the cluster, 2.5% a
+rail in all. The 2.0 core drew 33.1 mW at 1 GHz and read 0.44%. The
+six-engine core at 850 MHz is estimated near 40 mW, in an outline a third
+wider on the same strap pitch, so each M5 strap carries about 0.9 times the
+current that it carried in 2.0 and the core's drop should stay near 2.0's.
+These power figures rest on typical-only SRAM views and are estimates, 2.0's
+included. Sign-off's power and IR on the first layout give the six-engine
+figures.
+
+.. list-table:: Estimated SRAM power of the six-engine core
+   :header-rows: 1
+
+   * - macro
+     - count
+     - mW each
+     - mW
+   * - 256x64
+     - 7
+     - 1.2
+     - 8.4
+   * - 128x64
+     - 1
+     - 0.9
+     - 0.9
+   * - 256x32
+     - 2
+     - 0.8
+     - 1.6
+   * - 64x64
+     - 6
+     - 0.8
+     - 4.8
+   * - core
+     - 16
+     -
+     - 15.7
+   * - cluster
+     - 128
+     -
+     - 125.6
+
+Test and spares
+~~~~~~~~~~~~~~~
+
+Each core keeps eight scan chains and the spine six, so the cluster's scan
+ports keep their 70 bits. Synthesis gives the core 4,919 flops, and all but
+the reset synchronizers go on the chains, about 610 a chain against the 800
+allowed. The spare sets are placed by the flow from the
+start, after global placement. The core has 36 against 27 in 2.0, in
+proportion to the wider rows, so that every point of a row stays within
+20 um of a set. The spine's sets are those of 2.0, placed after the
+H-tree.
