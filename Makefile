@@ -307,7 +307,8 @@ TEST_STEPS := design-cluster design-cluster-eco1 design-cluster-eco2 design-core
     check-abstract-1ghz-selftest check-abstract-cluster-1ghz-selftest speed-window-selftest speed-bench-850 speed-bench-1ghz \
     proof-sram-gating proof-sram-gating-selftest check-latency-1ghz check-latency-1ghz-selftest own-checks-1ghz-selftest speed-handoff-selftest \
     survivor-tests survivor-tests-selftest \
-    design-core-6e design-cluster-6e stitch-core-6e equiv-core-6e early-core-6e check-floorplan-6e
+    design-core-6e design-cluster-6e stitch-core-6e equiv-core-6e early-core-6e check-floorplan-6e \
+    survivor-readout-update survivor-readout-update-selftest
 TEST_JOBS := 5
 TEST_RESULTS := $(BUILD)/test
 

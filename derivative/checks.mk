@@ -90,3 +90,46 @@ SIX_CHECK_STEPS := own-checks-6e-inputs own-checks-6e-levels check-latency-6e pr
 # Every check runs, and any failure fails the whole.
 own-checks-6e:
 	$(MAKE) --no-print-directory -k $(SIX_TAKEN) $(SIX_CHECK_STEPS)
+
+# Sign-off's mutant run of the six-engine cluster leaves alive a mutant of
+# engine 4's neuron update in one core, whose second stage then loads only
+# in cycles without a valid input. The cluster bench never reads the state
+# of a readout neuron back, so the core bench's neuron model run stands for
+# it: it must pass on the 3.0 sources and fail on a copy with the mutant in
+# engine 4 of every core.
+SIX_SURVIVORS := $(SIX)/survivors
+SIX_BENCH_FILES = $(SIX_SOURCES)/tb/model/ncc_core_model.sv $(SIX_SOURCES)/tb/ncc_core_tb.sv
+
+# $(call six_bench_run,FOLDER,RTL,PLUSARGS) passes on BENCH PASS and exit 0
+define six_bench_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(SRAM_MODELS) $(2)/common/*.v $(2)/mem/*.v $(2)/core/*.v $(SIX_BENCH_FILES) $(3) \
+	    +period_ns=1.176 > $(1)/bench.f
+	@$(call simulate,$(1)/bench.f,ncc_core_tb,1) < /dev/null > $(1)/bench.log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/bench.log | tail -1); \
+	echo "$(2) $(3): $${verdict:-no verdict}, exit $$status"; \
+	grep -E '^ERROR' $(1)/bench.log | head -3; \
+	test "$$verdict" = "BENCH PASS" && test $$status -eq 0
+endef
+
+SIX_READOUT_MUTANT := $(SIX_SURVIVORS)/readout_update_load
+
+.PHONY: survivor-readout-update survivor-readout-update-selftest survivor-readout-update-run
+
+survivor-readout-update: six-sources
+	$(call six_bench_run,$(SIX_SURVIVORS)/readout_update,$(SIX_RTL),+test=neuron_models)
+
+survivor-readout-update-selftest: six-sources
+	rm -rf $(SIX_READOUT_MUTANT)
+	mkdir -p $(SIX_READOUT_MUTANT)
+	cp -r $(SIX_RTL) $(SIX_READOUT_MUTANT)/rtl
+	patch -s -p1 -d $(SIX_READOUT_MUTANT) < tests/cases/survivor_readout_update_load.patch
+	checks/expect_failure.sh 'BENCH FAIL;ERROR at' \
+	    $(MAKE) --no-print-directory survivor-readout-update-run SIX_READOUT_RUN=$(SIX_READOUT_MUTANT)/run \
+	    SIX_READOUT_RTL=$(SIX_READOUT_MUTANT)/rtl
+
+survivor-readout-update-run:
+	$(call six_bench_run,$(SIX_READOUT_RUN),$(SIX_READOUT_RTL),+test=neuron_models)
+
+survivor-readout-update survivor-readout-update-selftest survivor-readout-update-run: SIMULATION_LIMIT := 600
