@@ -105,7 +105,7 @@ bumps-cluster-6e: signoff/ncc_cluster_6e_bumps.toml
 # Mesh paths, core port budgets and clock latency of a stage at SS and FF
 $(SIX_CLUSTER)/reports/%.rpt: $(SIX_CLUSTER)/%.odb flow/cluster_6e/paths.tcl $(SIX_CLUSTER_CORE_SDC)
 	@mkdir -p $(SIX_CLUSTER)/reports $(SIX_CLUSTER)/logs
-	$(SIX_CLUSTER_LAYOUT) IN_DB=$< STAGE=$* CORE_SDC=$(SIX_CLUSTER_CORE_SDC) REPORT=$@ \
+	$(SIX_CLUSTER_LAYOUT) IN_DB=$< STAGE=$* CORE_SDC=$(SIX_CLUSTER_CORE_SDC) REPORT=$@ RELEASE=3.0 \
 	    $(call layout,flow/cluster_6e/paths.tcl,$(SIX_CLUSTER)/logs/paths_$*.log)
 
 reports-cluster-6e: $(foreach stage,stitch cts route final,$(SIX_CLUSTER)/reports/$(stage).rpt)

@@ -37,7 +37,9 @@ proc say {text} {
     puts $::out $text
     puts $text
 }
-say "ncc_cluster 2.0, stage $stage, clocks [expr {$built ? {propagated} : {ideal}}], clk $period ps"
+# 2.0 unless RELEASE names another
+set release_name [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "2.0"}]
+say "ncc_cluster $release_name, stage $stage, clocks [expr {$built ? {propagated} : {ideal}}], clk $period ps"
 
 proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
