@@ -37,6 +37,25 @@ ncc_cluster_1ghz,setup_slack_ns,0.056588
 ncc_cluster_1ghz,synth_cells,11603
 ncc_cluster_1ghz,timed_endpoints,18636
 ncc_cluster_1ghz,wire_length_um,293114
+ncc_cluster_6e,accumulates_per_engine_cycle,0.991283
+ncc_cluster_6e,bench_accumulates_per_cycle,5.9477
+ncc_cluster_6e,bench_cycles,37536
+ncc_cluster_6e,bench_engines,6
+ncc_cluster_6e,bench_workload_end_ns,30941
+ncc_cluster_6e,bench_workload_start_ns,13630
+ncc_cluster_6e,cell_area_um2,2797.61
+ncc_cluster_6e,core_area_um2,187349
+ncc_cluster_6e,die_area_um2,190303
+ncc_cluster_6e,excepted_endpoints,744
+ncc_cluster_6e,exceptions,13
+ncc_cluster_6e,hold_slack_ns,0.015305
+ncc_cluster_6e,max_delays_ns,11.176
+ncc_cluster_6e,period_ns,1.176
+ncc_cluster_6e,power_mw,294.116
+ncc_cluster_6e,setup_slack_ns,0.130731
+ncc_cluster_6e,synth_cells,11572
+ncc_cluster_6e,timed_endpoints,18636
+ncc_cluster_6e,wire_length_um,307318
 ncc_cluster_eco1,accumulates_per_engine_cycle,0.9913
 ncc_cluster_eco1,bench_accumulates_per_cycle,3.9652
 ncc_cluster_eco1,bench_cycles,37311
@@ -107,6 +126,22 @@ ncc_core_1ghz,setup_slack_ns,0.033066
 ncc_core_1ghz,synth_cells,16747
 ncc_core_1ghz,timed_endpoints,19274
 ncc_core_1ghz,wire_length_um,192655
+ncc_core_6e,accumulates_per_engine_cycle,1
+ncc_core_6e,bench_accumulates_per_cycle,6
+ncc_core_6e,bench_engines,6
+ncc_core_6e,cell_area_um2,3923.19
+ncc_core_6e,core_area_um2,20421.7
+ncc_core_6e,die_area_um2,20621.9
+ncc_core_6e,excepted_endpoints,1780
+ncc_core_6e,exceptions,13
+ncc_core_6e,hold_slack_ns,0.013669
+ncc_core_6e,max_delays_ns,11.176
+ncc_core_6e,period_ns,1.176
+ncc_core_6e,power_mw,36.2788
+ncc_core_6e,setup_slack_ns,0.125215
+ncc_core_6e,synth_cells,20929
+ncc_core_6e,timed_endpoints,23440
+ncc_core_6e,wire_length_um,272841
 ncc_core_eco1,accumulates_per_engine_cycle,1
 ncc_core_eco1,bench_accumulates_per_cycle,4
 ncc_core_eco1,bench_engines,4
