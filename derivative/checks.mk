@@ -8,7 +8,9 @@
 
 SIX_ROOT := $(SIX)/root
 SIX_CHECKS := $(SIX)/checks
-SIX_CHECK_CLUSTER_RTL = $(SIX_CLUSTER_RTL_FILES) $(SIX_RTL)/core/ncc_core.v
+SIX_CHECK_CORE_RTL = $(sort $(wildcard $(SIX_RTL)/common/*.v $(SIX_RTL)/mem/*.v $(SIX_RTL)/core/*.v))
+SIX_CHECK_CLUSTER_RTL = $(sort $(wildcard $(SIX_RTL)/common/*.v $(SIX_RTL)/spine/*.v)) $(SIX_RTL)/ncc_cluster.v \
+    $(SIX_RTL)/core/ncc_core.v
 
 # The IR sum reads both levels' sign-off runs, and refuses a cluster run
 # whose cores drew no power.
@@ -17,6 +19,9 @@ SIX_IR_CLUSTER ?= $(BUILD)/signoff/ncc_cluster_6e
 
 .PHONY: own-checks-6e own-checks-6e-inputs own-checks-6e-levels check-latency-6e check-cluster-floorplan-6e \
         check-ir-6e proof-sram-gating-6e
+
+# The four-state runs take the build copy of the sources, whose core has six
+# engines; its list is read when the checks run, after the copy is made.
 
 # root folder, made on every run
 $(SIX_ROOT)/stamp: FORCE
@@ -50,7 +55,7 @@ own-checks-6e-inputs:
 
 own-checks-6e-levels: $(SIX_ROOT)/stamp
 	$(MAKE) --no-print-directory -k BUILD=$(SIX_ROOT) $(SIX_ROOT_TAKEN) $(SIX_CHECK_FILES) \
-	    CORE_RTL="$(SIX_CORE_RTL)" CLUSTER_RTL="$(SIX_CHECK_CLUSTER_RTL)" own-checks
+	    CORE_RTL="$(SIX_CHECK_CORE_RTL)" CLUSTER_RTL="$(SIX_CHECK_CLUSTER_RTL)" own-checks
 
 # latency from ev_in to the first state memory write, on the 3.0 RTL and
 # the routed core, at 850 MHz
