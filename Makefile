@@ -392,6 +392,8 @@ check-flat-selftest:
 
 check-clocks-selftest:
 	checks/expect_failure.sh 'clock_taps' python3 checks/flat_check.py clocks tests/cases/clock_skewed_tap
+	CLUSTER_SRAMS=128 checks/expect_failure.sh 'clock_sinks: 96 SRAM clock pins at SS, not 128' \
+	    python3 checks/flat_check.py clocks tests/cases/clock_skewed_tap
 
 # shares, on the routed layout where there is one
 CORE_CHECKED_DEF := $(or $(wildcard $(CORE)/final.def),$(CORE)/stitch.def)

@@ -17,6 +17,10 @@ FIELDS = {
     "sinks": 1, "sink": 6, "tap": 4, "mean": 4, "port": 5, "untimed": 3, "end": 0,
 }
 
+# SRAM clock pins of the eight cores, one an SRAM: 96 with four engines a
+# core, 128 with six (CLUSTER_SRAMS)
+CLUSTER_SRAMS = int(os.environ.get("CLUSTER_SRAMS", "96"))
+
 # Limits of the clock tree (ps)
 TAP_SPREAD = 15.0
 LATENCY = 595.0
@@ -314,8 +318,8 @@ def judge_clocks(directory, report):
         report(f"{corner:6} {len(taps):5} {spread:10.1f} {len(sinks):6} {latest[2]:8.1f} {skew:6.1f}  {latest[0]}")
         report("       taps: " + ", ".join(f"{core[-2:]} {late:.1f}" for core, (early, late) in sorted(taps.items())))
         report(f"       earliest sink {earliest[0]} {earliest[2]:.1f}; SRAM clock pins {srams}")
-        if srams != 96:
-            failures.append(f"clock_sinks: {srams} SRAM clock pins at {corner}, not 96")
+        if srams != CLUSTER_SRAMS:
+            failures.append(f"clock_sinks: {srams} SRAM clock pins at {corner}, not {CLUSTER_SRAMS}")
         if spread > TAP_SPREAD:
             worst = max(taps.items(), key=lambda item: abs(item[1][1] - sum(late_taps) / 8))
             failures.append(f"clock_taps: tap arrivals spread {spread:.1f} ps at {corner}, limit {TAP_SPREAD:.0f}; "
