@@ -11,7 +11,8 @@ Release 1.2 has two more tables: R4-1 to R4-4 from the review of release
 1.1, and M-1 to M-4 from the review of the 1.2 change (numbered apart from
 the protocol models' M-1 and M-2). Release 1.2.1 fixes R5-1, found when
 release 1.2 landed, and S-1 to S-4 come from the review of the plan of
-release 2.0, the 1 GHz speed grade. Each row gives the failing case, its
+release 2.0, the 1 GHz speed grade. D-1 to D-5 come from the review of the
+plan of release 3.0, the six-engine derivative. Each row gives the failing case, its
 severity, the fix now in the Interface specification or the design plan, and
 the test or run that covers it. Bench runs are named as ``level:run``.
 
@@ -485,3 +486,88 @@ constraints, checks and run records, before any 2.0 design work.
        covers its whole abstract.
      - ``make proof-sram-gating`` and its self-test; ncc_core_1ghz ir;
        ``make check-abstract-1ghz``, ``make check-abstract-cluster-1ghz``
+
+Release 3.0
+-----------
+
+The plan of the six-engine derivative was reviewed against the
+requirements, the design plan, the draft limits of both six-engine levels,
+and the specification, benches, 2.0 RTL, cluster flow, checks and run
+records. D-3 to D-5 were lesser cases of that review, kept here with the
+runs that covered them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-1
+     - In 2.0 the latest clock pin, inside a core, was at 578.3 ps at SS
+       against 595 ps, about 334 ps behind the taps' mean arrival. The
+       six-engine core's tree reaches 46 um further east with a fifth more
+       sinks, and one more buffer stage would put the latest pin near 603
+       to 610 ps. The plan's fallback, a faster tree above the taps,
+       contradicted its unchanged H-tree.
+     - high
+     - The split is fixed in numbers: the taps as 2.0's tree gives them,
+       at most 340 ps from a tap to the latest flop or SRAM clock in the
+       core. The core's tree has matched branches to the three engine
+       columns and each SRAM clock gate at leaf level beside its macro,
+       and its latest clock pin was read at a trial tree on the first
+       placement before the outline was fixed: 309.1 ps on the first
+       floorplan, 303.4 ps on the second, 301.6 ps routed (rising edge,
+       late, SS, from the ``clk`` pin). The latest pins of the three
+       engine columns lie within 1 ps of each other, and every SRAM clock
+       gate stands within 2 um of its macro's clock pin.
+     - trial trees and the routed core (``runs/six_engines.rst``, Clock
+       tree); flat clock check of the first full pass: 582.1 ps at SS, the
+       taps at 271.7 to 278.3 ps
+   * - D-2
+     - The 2.0 RTL defaults ``NUM_ENGINES`` to 4, the cluster instantiates
+       its cores with no parameter, and sign-off allows no override on a
+       hardened block's instance or in the bench. A build in which the 6
+       reached only synthesis would pass the per-engine throughput goal at
+       four engines.
+     - high
+     - Both limits hold ``bench_engines`` to exactly 6. make applies one
+       patch to the build copy of ``rtl_1ghz`` that sets the core's default
+       to 6, so RTL, bench and netlists agree, and no source file is
+       copied into the repository.
+     - ncc_core_6e and ncc_cluster_6e bench and goals (``bench_engines``
+       6 at both levels)
+   * - D-3
+     - About 680 nets cross the east-west band past the first engine
+       column, against about 545 M4 tracks in the 26 um between stacked
+       weight banks, beside the clock trunk.
+     - medium
+     - The band was judged at global route of the first placement: 335
+       tracks of overflow on M2 and M4, all at the first two engine
+       columns. The south row's engine pairs are turned round so that no
+       bank stands over another, which widens the band to 40.2 um; 7
+       tracks of overflow remained, and the router finished clean.
+     - global routes of both placements (``runs/six_engines.rst``, Core
+       floorplan); ncc_core_6e routing and drc
+   * - D-4
+     - The specification stated the counter events and the SAT window
+       after a clk reset for 2.0 at 1 GHz only.
+     - low
+     - The Interface specification gives the derivative's figures at
+       850 MHz: the 1.x figures in ``clk`` cycles, with counters that take
+       their events one cycle late as in 2.0.
+     - ncc_core_6e:forwarding,sat_window and the other locked bench runs
+       at 1.176 ns
+   * - D-5
+     - At six engines every table select names a present table, so the
+       table port's branch for an absent engine table cannot be reached,
+       which lowers coverage and can leave equivalent mutants.
+     - low
+     - The branch stays in the design. Coverage lists its one unreached
+       line (the data 0 answer to a read of an absent table), and
+       sign-off's mutant run proves its mutant of the absent-table compare
+       equivalent at the ports.
+     - ncc_core_6e coverage and mutants (``runs/six_engines.rst``, Bench,
+       coverage and mutants)

@@ -944,7 +944,9 @@ must show at least 0.975 accumulates per engine and cycle with six engines
 found at the ports. The core is laid out anew in a wider outline of 1.0's
 height, and the cluster anew around it. The 850 MHz and 1 GHz releases keep
 their sources, flows and builds, and 3.0 is signed off in configurations of
-its own, ``ncc_core_6e`` and ``ncc_cluster_6e``.
+its own, ``ncc_core_6e`` and ``ncc_cluster_6e``. The RTL of 3.0 is frozen
+after the first full pass: ``rtl_1ghz`` as frozen for 2.0 and the patch
+``derivative/engines_6.patch`` as it stands, with no further patch.
 
 Sizes
 ~~~~~
@@ -1007,7 +1009,10 @@ planned with the same factor.
      - 3,002 um2, 1.235 times 2.0's
    * - cells and taps as routed
      - 3,282 um2, 1.35 times the synthesized cells (release 2.0)
-     - about 4,050 um2 (estimate, 1.35 times)
+     - 4,032 um2, 1.34 times (first full pass)
+   * - cells as placed (sign-off's count)
+     - 20,610 (release 2.0)
+     - 25,577 (first full pass)
    * - outline
      - 139.482 x 111.24 um
      - 185.382 x 111.24 um
@@ -1041,16 +1046,33 @@ the fan-in entries (R0) flush with the north edge, the fan-out directory
 and entries flush with the south edge, each pair facing across a 13 um
 table channel. Three engine columns of two engines follow, engines 0 to 2
 in the north row and engines 3 to 5 in the south row. Each engine is a
-weight bank (MY) and a state memory (R0) facing the engine's logic across
-a channel of its own, about 19.9 um at this width against 19.5 um in the
-1.0 outline, and the last state memory has its back on the east edge.
+weight bank and a state memory facing the engine's logic across a channel
+of its own, 16.2 to 19.1 um wide, and the last SRAM of each row has its
+back on the east edge.
 
-The band of 26 um between the stacked SRAMs carries every east-west wire,
-because the SRAMs block M1 to M4. About 680 nets pass the first engine
-column on their way to the four engines behind it (an estimate), against
-about 545 M4 tracks in the band, which also holds the core's clock trunk.
-The band is the new floorplan's main risk, so the global route of the first
-placement measures its use before the outline is fixed.
+The band between the north and south SRAMs carries every east-west wire,
+because the SRAMs block M1 to M4. In the first placement the south row
+repeated the north row, bank (MY) then state memory (R0), so that each
+42 um bank stood over another and left a band of 26.16 um. About 680 nets
+pass the first engine column on their way to the four engines behind it
+(an estimate), against about 545 M4 tracks in that band. The global route
+of that placement confirmed it: 335 tracks of overflow on M2 and M4, all of
+it in the band at the first and second engine columns (x 90 to 110 um,
+``runs/six_engines.rst``). The south row therefore takes each engine's pair
+the other way round, state memory (MY) first and weight bank (R0) second,
+so that a bank always stands over a 28 um state memory or a channel and the
+band is never narrower than 40.2 um. The global route of that placement
+left 7 tracks of overflow on 7 edges, each with free tracks beside it, and
+the router finished with no violation.
+
+Each SRAM's M5 strap pairs must keep 0.5 um from its pin face. With sixteen
+SRAMs at free places no strap offset did. The two SRAMs flush with the east
+edge fix two phases of the 5.4 um strap pitch, and every other SRAM moves
+to the nearest site at which its pin face takes one of them, never closer
+to its neighbour than the spacing of backs. One offset then clears every
+face by 1.297 um. The narrow SRAMs (8.36 um) then take one strap pair on
+their supply bars where 2.0's took two, and the core's IR drop in sign-off
+shows the cost.
 
 Cluster floorplan
 ~~~~~~~~~~~~~~~~~
@@ -1073,41 +1095,46 @@ Clock budget
 ~~~~~~~~~~~~
 
 The cluster's limit of 595 ps from its pin to the latest flop or SRAM clock
-at SS stands. The taps keep their positions relative to the spine, so the
-H-tree is built as in 2.0 and gives them about 244 ps, and the rest of the
-limit goes to the core's own tree. That tree gets 340 ps from the tap to
-its latest clock pin. In 2.0 the latest clock pin was at 578.3 ps in the
-release's flat clock check, with the taps near 244 ps, so the core's tree
-took about 334 ps over 139.5 um. Here it must reach 46 um further east. It
-is built with matched branches from the tap to the three engine columns,
-and each SRAM's clock gate sits at leaf level beside its macro.
+at SS stands. The flat clock check reads late arrivals with 5% OCV on every
+arc. The taps keep their positions relative to the spine, so the H-tree is
+built as in 2.0, and in 2.0 they arrived at 278.9 to 280.7 ps late (about
+244 ps as the mean of early and late). The latest pin of 2.0, at 578.3 ps,
+was therefore about 298 ps behind its tap, or about 334 ps behind the taps'
+mean arrival, which is how the review counted it. The core's own tree gets
+at most 340 ps from its tap to its latest clock pin, on either count.
 
-.. list-table:: Clock budget of the six-engine cluster (SS)
+The tree is built by the tool below the ``clk`` pin, with 2.0's cells and
+skew bound. Its branches to the three engine columns are matched, and each
+SRAM's clock gate sits at leaf level beside its macro, within 2 um of the
+macro's clock pin. The latest clock pin was read at a trial tree on the
+first placement, before the outline was fixed, and again on the routed
+core.
+
+.. list-table:: Clock budget of the six-engine cluster (SS, late arrivals)
    :header-rows: 1
 
    * - segment
-     - 2.0
-     - budget
+     - 2.0 (release run)
+     - six-engine cluster, first full pass
      - limit
    * - pin to the eight taps
-     - 241.9 to 243.8 ps (cluster run 6)
-     - about 244 ps, as 2.0's H-tree
-     -
+     - 278.9 to 280.7 ps
+     - 271.7 to 278.3 ps
+     - within 15 ps
    * - tap to the latest clock pin inside a core
-     - about 334 ps
+     - about 298 ps
+     - 303.4 ps at the trial tree, 301.6 ps routed, 303.8 ps in the flat
+       check
      - 340 ps
-     -
    * - pin to the latest flop or SRAM clock
-     - 578.3 ps (release's flat clock check)
-     - 584 ps
+     - 578.3 ps
+     - 582.1 ps
      - 595 ps
 
 If the core cannot meet 340 ps, the tree above the taps is made faster, the
 spine's leaf chains are balanced again to the cores' new mean insertion
-delay, and the flat hold and port budget checks are run again. The
-unshared branches, from the row node to the latest core clock pin, grow to
-about 390 ps, and 5% of that on each side stays within the 40 ps skew
-allowance of the port budgets.
+delay, and the flat hold and port budget checks are run again. The first
+full pass needed none of this.
 
 Core ports
 ~~~~~~~~~~
