@@ -343,3 +343,53 @@ is in the file named in the last column.
      - 0
      - 3,055, 2,704; 3,142, 2,729; 3,142, 2,729; 3,192, 2,714
      - release_2_0.rst
+   * - ncc_core_6e
+     - da217af (working tree)
+     - six-engine core, stitched placement in 185.382 x 111.24 um, 2.0's floorplan script with three engines a row; trial tree and global route
+     - -62.5 (placed), +10.7 with long wires buffered
+     - 
+     - 
+     - 335 (global route, M2 and M4 in the band)
+     - 
+     - 3,002 (synthesis)
+     - six_engines.rst
+   * - ncc_core_6e
+     - da217af
+     - south row's engine pairs turned round, SRAM pin faces on two strap phases; routed, latest clock pin 301.6 ps from the tap
+     - +90.7 (flow)
+     - 0
+     - +13.7 (flow)
+     - 7 (trial global route), 16 (route stage)
+     - 0 (router)
+     - 3,923
+     - six_engines.rst
+   * - ncc_cluster_6e
+     - 85b6b3f
+     - six-engine cluster, 403.218 x 471.96 um, routed; the cluster floorplan check failed (spine chain 0 ended on a flop written from the ring node's crossing word)
+     - +124.7 (flow)
+     - 0
+     - +15.5 (flow, FF)
+     - 
+     - 0 (router)
+     - 
+     - six_engines.rst
+   * - ncc_core_6e, ncc_cluster_6e
+     - 85b6b3f, 0a5c476, a3b207f
+     - first full sign-off of both levels, with --record: core 28 passed and record failed (no row), cluster 28 passed and levels failed (the core's report said FAIL), core again SIGNOFF PASS (28); own checks pass at ca80f12 after two fixes of their six-engine set-up
+     - +125.2, +130.7 (sign-off); flat +119.9
+     - 0
+     - +13.7, +15.3 (sign-off); flat +13.7
+     - 
+     - 0 (sampled windows)
+     - 3,923, 2,798
+     - six_engines.rst
+   * - ncc_core_6e, ncc_cluster_6e
+     - ca80f12
+     - ``make signoff-6e`` from a clean checkout with an empty build folder, exit 0 in 67 min 59 s: every layout byte for byte the integration build's, SIGNOFF PASS at ncc_core_6e (29 checks) and ncc_cluster_6e (30 checks), every own check passes
+     - +125.2, +130.7 (sign-off); flat +119.9
+     - 0
+     - +13.7, +15.3 (sign-off); flat +13.7
+     - 
+     - 0 (sampled windows)
+     - 3,923, 2,798
+     - six_engines.rst
