@@ -298,16 +298,21 @@ signoff:
 
 # CI: every step runs, and the summary line counts them. Steps run side by
 # side in one make, so that what several share is built once; each step's
-# output is printed whole when it ends.
-TEST_STEPS := design-cluster design-cluster-eco1 design-cluster-eco2 design-core design-core-eco1 design-core-eco2 \
+# output is printed whole when it ends. The cluster design runs, whose
+# mutants take longest, start first. The design runs of the 1.1 and 1.2
+# clusters left CI to make room for release 3.0: their sources differ from
+# 1.0's only by the core patches, which the core design runs of 1.1 and 1.2
+# still check here, and make signoff-eco1 and signoff-eco2 run them whole.
+TEST_STEPS := design-cluster design-cluster-1ghz design-cluster-6e \
+    design-core design-core-eco1 design-core-eco2 design-core-1ghz design-core-6e \
     stitch-core equiv-core early-core early-cluster check-floorplan check-floorplan-selftest check-slvt \
     own-checks-selftest check-hold-selftest handoff-selftest eco1-lef-selftest eco1-compare-selftest eco1-priority-selftest \
     eco2-writeback-selftest eco2-priority-selftest eco2-window-selftest eco2-compare-selftest eco2-masks-selftest eco2-cluster-selftest \
-    design-core-1ghz design-cluster-1ghz stitch-core-1ghz equiv-core-1ghz early-core-1ghz check-floorplan-1ghz \
+    stitch-core-1ghz equiv-core-1ghz early-core-1ghz check-floorplan-1ghz \
     check-abstract-1ghz-selftest check-abstract-cluster-1ghz-selftest speed-window-selftest speed-bench-850 speed-bench-1ghz \
     proof-sram-gating proof-sram-gating-selftest check-latency-1ghz check-latency-1ghz-selftest own-checks-1ghz-selftest speed-handoff-selftest \
     survivor-tests survivor-tests-selftest \
-    design-core-6e design-cluster-6e stitch-core-6e equiv-core-6e early-core-6e check-floorplan-6e \
+    stitch-core-6e equiv-core-6e early-core-6e check-floorplan-6e \
     survivor-readout-update survivor-readout-update-selftest
 TEST_JOBS := 5
 TEST_RESULTS := $(BUILD)/test

@@ -43,7 +43,8 @@ Coverage at the core leaves three lines unreached. One is the table port's
 answer of data 0 to a read of an absent table
 (``read_absent ? 32'd0 : ...``), which no select can reach with six
 engines. The other two, a credit branch and a default case of the
-scheduler, are not new in 3.0.
+scheduler, are the two lines that the 2.0 core's coverage list of its
+release run leaves unreached as well.
 
 .. list-table:: Mutants of the first pass (sign-off's draws)
    :header-rows: 1
