@@ -433,6 +433,18 @@ The RTL of release 3.0 is ``rtl_1ghz`` as frozen at d152a37 with
 commit named in the README.
 
 
+CI
+--
+
+CI gained the 6E design runs of both levels, the six-engine core through
+stitched placement with equivalence, early sign-off and the floorplan
+check, and the survivor test with its self-test. A clean checkout of
+1afbfe1 passed all 52 steps in 35 min 30 s with the machine to itself,
+the four cluster design runs taking 13 to 23 minutes each for their
+mutants. The cluster design runs now start first, and those of 1.1 and 1.2
+left CI (``make signoff-eco1`` and ``signoff-eco2`` still run them): a
+clean checkout of 690c12a passed all 50 steps in 20 min 24 s.
+
 What failed and what was not run
 --------------------------------
 
