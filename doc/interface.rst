@@ -70,10 +70,13 @@ Reset of the clk domain alone
   also begin just after the write was performed, while its acknowledge is
   still crossing: a node that sees its clk domain in reset within eight
   ``ring_clk`` cycles after taking an acknowledge performs that write again,
-  with no second frame. A ring node does not accept a new frame while its clk
-  domain is in reset, and sees the clk domain up again 16 ``clk`` cycles after
-  the clk domain's internal reset ends, plus one to two ``ring_clk`` periods
-  of synchronizer.
+  with no second frame. A write held or repeated in this way is performed up
+  to 33 ``clk`` cycles (35 in release 2.0) after the internal reset ends (see
+  Saturation flags). If it clears a counter, the events counted between the
+  reset and the clear are lost. A ring node does not accept a new frame while
+  its clk domain is in reset, and sees the clk domain up again 16 ``clk``
+  cycles after the clk domain's internal reset ends, plus one to two
+  ``ring_clk`` periods of synchronizer.
 
 Reset of the ring domain alone
   Clears every ring node, its byte count and any frame in it that has not
@@ -288,10 +291,12 @@ modulo the table's depth (upper bits are ignored).
      - state memory of engine e (e < N)
      - 64 x 64
 
-A select that names no table of this core (4 + e or 10 + e with e >= N) is
-counted in ``ERR_OTHER``. A write to it changes nothing, and a read of it is
-answered with data 0. With six engines (release 3.0) every one of the 16
-selects names a table, so no table packet is counted in ``ERR_OTHER`` there.
+A table packet whose select names no table of this core (4 + e or 10 + e
+with e >= N) is counted only in ``ERR_OTHER`` and leaves a pending half as it
+is. A write to it changes nothing, and a read of it is answered with data 0
+(a read while another is outstanding is counted in ``ERR_READ`` instead, as
+at any table). With six engines (release 3.0) every one of the 16 selects
+names a table, so no table packet is counted in ``ERR_OTHER`` there.
 
 .. list-table:: Engine tables by engine count
    :header-rows: 1
@@ -324,15 +329,18 @@ by 2N and ``ERR_OTHER`` by 12 - 2N (12 and 0 in release 3.0). Nothing is
 written.
 
 Writes
-  A 32-bit table is written by one packet with half 0. A packet with half 1
-  to a 32-bit table is dropped and counted in ``ERR_HALF``. A 64-bit word is
-  written by two packets: half 0 (bits 31..0) is held in a one-entry pending
-  register with its select and address, and the word is written when half 1
-  with the same select and the same 8-bit address field arrives. A half 1 with no matching pending
-  half is dropped and counted in ``ERR_HALF``. A half 0 that arrives while
-  another is pending replaces it, and the older is counted in ``ERR_HALF``.
-  Spikes, ticks and reads between the halves do not disturb the pair. A clk
-  reset clears the pending half without counting it.
+  A 32-bit table is written by one packet with half 0, a whole write that
+  leaves a pending half as it is. A packet with half 1 to a 32-bit table is
+  dropped and counted in ``ERR_HALF``. A 64-bit word is written by two
+  packets: half 0 (bits 31..0) is held in a one-entry pending register with
+  its select and address, and the word is written when half 1 with the same
+  select and the same 8-bit address field arrives. A half 1 with no matching
+  pending half is dropped and counted in ``ERR_HALF``, and the pending half
+  stays, so a later matching half 1 still completes the word. A half 0 to a
+  64-bit table that arrives while another is pending replaces it, and the
+  older is counted in ``ERR_HALF``. Spikes, ticks and reads between the
+  halves do not disturb the pair. A clk reset clears the pending half
+  without counting it.
 
 Reads
   A read returns one response packet with the 32 bits that half selects; half
@@ -560,7 +568,8 @@ Fan-out entry word (table 3)
   A packet template. The packet sent is the template with its phase
   (bits 60..59) replaced by the next step, ``(p + 1) mod 4``, and its axon
   index (bits 30..23) replaced by the directory's. The walk takes fired
-  neurons in ascending order, and each neuron's entries in order.
+  neurons in ascending order, and each neuron's entries base, base + 1, ...
+  in order, wrapping at 128.
 
 Step protocol
 -------------
@@ -614,16 +623,24 @@ Partner words after the marker
   holding its credit, and is integrated in step p + 1.
 
 Host contract
-  The host sends the tick for step p to the cores of a cluster only when every
-  spike of step p has been accepted by every core of the cluster, fan-out
-  packets included. Ticking a core as soon as it alone has its spikes is not
+  The host sends the tick for step p to the cores of a cluster only when the
+  cluster is quiescent, as read below, which guarantees that every spike of
+  step p has been accepted by every core of the cluster, fan-out packets
+  included. Quiescence also waits for fan-out walks whose packets only leave
+  the cluster. Ticking a core as soon as it alone has its spikes is not
   enough, because its marker, or a spike of p + 1 from another core's walk,
   can end its partner's step before the partner's last spike of p arrives.
   Spikes between the cores of one cluster do not cross the cluster's ports,
   so the host reads over the ring, on every node of the cluster,
   ``STATUS.idle`` and the packet counters. The cluster is quiescent when two
   successive reads of all nine nodes show every idle bit set and the same
-  counter values, and the host then sends the tick.
+  counter values.
+
+  A tick packet that names both partners of a quiescent pair ends each
+  core's step on its own tick, with no ``ERR_TICK``, because the distributor
+  hands both copies over in the same cycle. A partner ticked by a later
+  packet can end its step on the marker (event 3) and then counts its own
+  tick in ``ERR_TICK``.
 
   A tick sent too early ends the step at once: later spikes of that step are
   dropped and counted in ``ERR_LATE``. While any fan-out walk is running, an
@@ -677,7 +694,9 @@ discarded.
 Core ports (ncc_core)
 ---------------------
 
-Every port is registered next to its pin.
+Every port is registered next to its pin. A valid/ready transfer happens in
+a cycle with both high. Once valid is high, it and the data stay unchanged
+until the transfer, or until a reset of the sending side.
 
 .. list-table::
    :header-rows: 1
@@ -768,9 +787,9 @@ Cluster ports (ncc_cluster)
        order (l0, l1, l2, l3, r0, r1, r2, r3); ``scan_out`` tied low until
        scan is inserted
 
-Mesh ports are registered on both sides. A valid/ready transfer happens in a
-cycle with both high. An incoming packet is written straight into an entry of
-the four-entry input buffer. Ready comes from a flop, and the buffer keeps one
+Mesh ports are registered on both sides and use the valid/ready handshake of
+the core ports. An incoming packet is written straight into an entry of the
+four-entry input buffer. Ready comes from a flop, and the buffer keeps one
 entry free for the cycle it takes ready to fall. Each mesh output is a
 register beside its pins with a spare entry behind it, so the router's
 arbitration never waits on the neighbour's ready. Ports hold ready and valid
@@ -839,10 +858,10 @@ Distributor and merge
 Configuration ring
 ------------------
 
-The ring carries bytes on ``ring_clk`` with valid/ready at every hop. It
-enters at ``ring_in``, passes the spine's node (hop 0), goes up the left
-column (l0 to l3, hops 1 to 4), down the right column (r3 to r0, hops 5 to 8)
-and leaves at ``ring_out``.
+The ring carries bytes on ``ring_clk`` with valid/ready at every hop, in the
+handshake of the core ports. It enters at ``ring_in``, passes the spine's
+node (hop 0), goes up the left column (l0 to l3, hops 1 to 4), down the right
+column (r3 to r0, hops 5 to 8) and leaves at ``ring_out``.
 
 .. list-table:: Frame (four bytes, byte 0 first)
    :header-rows: 1
@@ -991,6 +1010,14 @@ returns 0.
        PKT_W_IN, PKT_W_OUT
      - counter
      - packets accepted and sent at each mesh port
+
+Bits outside a register's fields read 0, and writes to them are ignored.
+
+A write to ``KSQ``, ``IN_SHIFT``, a GROUP register or ``COORD`` while it is
+in use takes effect between two fan-in entries (``KSQ``), two neurons of a
+sweep (``IN_SHIFT`` and the GROUP registers) or two packets of one router
+input (``COORD``), at a point that is free. The host therefore writes these
+registers while the cluster is quiescent.
 
 Saturation flags (release 1.1)
 ------------------------------
@@ -1148,6 +1175,9 @@ Where requests meet
      - the read sees every accumulate accepted before it
    * - a received mirror word and a local item for one engine
      - the received word issues first; the local item waits a cycle
+   * - a received mirror word and a table access to its engine
+     - the word goes first; the access waits for a cycle without a word for
+       that engine, for as long as the partner sends
    * - two partner-bound items in one cycle
      - the first in issue order goes; the other waits a cycle
    * - fan-out table access and the fan-out walk
