@@ -202,9 +202,12 @@ the entry memory's address pins. The directory lookup of the next packet
 overlaps the entry walk of the current one, and a second walk waits in a
 next-walk register, so packets with several entries keep every engine busy.
 A table access holds the input queue from the moment it is taken until it has
-completed, which orders it with the spikes at a cost of eight to ten cycles a
-table packet. The fire sweep passes two more stages for the neuron models
-between ACC and SW. The step ends only after the last sweep write, so
+completed, which orders it with the spikes. The table port takes a packet in
+three cycles, in which it is checked and then accessed. At the cluster's
+ports, back-to-back fan-in directory writes to one core take 3.0 cycles a
+packet, and 64-bit state writes 3.0 cycles a packet on average, in releases
+1.2, 2.0 and 3.0 alike. The fire sweep passes two more stages for the neuron
+models between ACC and SW. The step ends only after the last sweep write, so
 nothing needs forwarding from them.
 
 The state memory is read in WA and written in SW. An item in WA reads a word
