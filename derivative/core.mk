@@ -15,12 +15,13 @@ SIX_CORE_NETLIST := $(SIX_CORE)/synth/ncc_core.v
 SIX_CORE_SDC ?= sdc/ncc_core.sdc
 
 SIX_SETTINGS := $(wildcard flow/core/config.tcl flow/core/figures.tcl flow/common/*.tcl flow/core_1ghz/config.tcl \
-    flow/core_1ghz/figures.tcl flow/core_1ghz/spares.tcl $(SIX_FLOW)/config.tcl)
+    flow/core_1ghz/figures.tcl flow/core_1ghz/spares.tcl $(SIX_FLOW)/config.tcl $(SIX_FLOW)/figures.tcl)
 SIX_SLVT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 .PHONY: synth-core-6e floorplan-core-6e place-core-6e stitch-core-6e cts-core-6e \
         route-core-6e eco-core-6e finish-core-6e gds-core-6e views-core-6e picture-core-6e \
-        early-core-6e equiv-core-6e check-floorplan-6e check-shares-6e
+        early-core-6e equiv-core-6e check-floorplan-6e check-shares-6e check-clock-share-6e \
+        check-clock-share-6e-selftest
 
 # synthesis
 $(SIX_CORE)/synth/inputs.sha256: FORCE
@@ -54,6 +55,45 @@ $(eval $(call six_stage,cts,$(SIX_CORE)/stitch.odb))
 $(eval $(call six_stage,route,$(SIX_CORE)/cts.odb))
 $(eval $(call six_stage,eco,$(SIX_CORE)/route.odb))
 $(eval $(call six_stage,finish,$(SIX_CORE)/eco.odb,final))
+
+# The latest clock pin against the core's share, at the trial tree and on
+# the routed core. Routing waits for the first, the views and GDS for the
+# second.
+# $(call six_clock_share,NAME,INPUT_DB[,SPEF])
+define six_clock_share
+$(SIX_CORE)/clock_share_$(1).sha256: $(2) $(3) FORCE
+	$$(call checksum,$$@,$(2) $(3) $(SIX_CORE_SDC) $(SIX_FLOW)/clock_share.tcl $(SIX_SETTINGS),$$(TOOL_VERSIONS))
+
+$(SIX_CORE)/clock_share_$(1).log: $(SIX_CORE)/clock_share_$(1).sha256
+	@mkdir -p $(SIX_CORE)/logs
+	@rm -f $$@
+	$(SIX_LAYOUT) IN_DB=$(2) $(if $(3),SPEF=$(3)) $$(call layout,$(SIX_FLOW)/clock_share.tcl,$$@.part)
+	@grep "^Latest clk pin" $$@.part
+	@mv $$@.part $$@
+endef
+
+$(eval $(call six_clock_share,cts,$(SIX_CORE)/cts.odb))
+$(eval $(call six_clock_share,final,$(SIX_CORE)/final.odb,$(SIX_CORE)/final.spef))
+
+$(SIX_CORE)/route.sha256: $(SIX_CORE)/clock_share_cts.log
+$(SIX_CORE)/gds.sha256 $(foreach view,slow typical fast,$(SIX_VIEWS)/ncc_core_$(view).sha256): $(SIX_CORE)/clock_share_final.log
+
+check-clock-share-6e: $(SIX_CORE)/clock_share_cts.log $(SIX_CORE)/clock_share_final.log
+
+# A share between the mean arrival and the latest pin of the trial tree
+# must fail the check, with the mean inside it.
+SIX_SHARE_SELFTEST ?= 290
+check-clock-share-6e-selftest: $(SIX_CORE)/cts.odb
+	@mkdir -p $(SIX_CORE)/logs
+	@if ( $(SIX_LAYOUT) IN_DB=$(SIX_CORE)/cts.odb CLOCK_SHARE=$(SIX_SHARE_SELFTEST) \
+	    $(call layout,$(SIX_FLOW)/clock_share.tcl,$(SIX_CORE)/logs/clock_share_selftest.log) ) > /dev/null 2>&1; then \
+	    echo "selftest: the clock share check passed a share of $(SIX_SHARE_SELFTEST) ps"; exit 1; fi
+	@grep "^Mean clk arrival\|^Latest clk pin\|^CHECK FAILED" $(SIX_CORE)/logs/clock_share_selftest.log
+	@grep -q "^CHECK FAILED: latest clk pin .* over the core's share of $(SIX_SHARE_SELFTEST)" \
+	    $(SIX_CORE)/logs/clock_share_selftest.log || { echo "selftest: no failure of the latest pin"; exit 1; }
+	@! grep -q "^CHECK FAILED: mean clk arrival" $(SIX_CORE)/logs/clock_share_selftest.log || \
+	    { echo "selftest: the mean is over the share too, so the case shows nothing"; exit 1; }
+	@echo "selftest: failed as expected (latest pin over a share of $(SIX_SHARE_SELFTEST) ps, mean within it)"
 
 $(SIX_CORE)/spares.txt: $(SIX_CORE)/place.odb
 $(SIX_CORE)/stitch.def: $(SIX_CORE)/stitch.odb

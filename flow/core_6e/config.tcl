@@ -26,6 +26,10 @@ set die_width $core_width
 set spare_sets 36
 
 # Clock tree
-# The core's share of the cluster's 595 ps is 340 ps from the tap to the
-# latest flop or SRAM clock pin at SS.
-set insertion_budget 340
+# The core gets what the cluster's latest tap leaves of its 595 ps, from the
+# clk pin to the latest flop or SRAM clock pin, late at SS. The six-engine
+# cluster's taps arrive up to 278.3 ps late, read at 278.5 ps, so the share
+# is 316.5 ps. The mean arrival at the flops is held to it as well.
+set cluster_tap_late 278.5
+set clock_share [expr {595.0 - $cluster_tap_late}]
+set insertion_budget $clock_share
