@@ -399,6 +399,8 @@ check-clocks-selftest:
 	checks/expect_failure.sh 'clock_taps' python3 checks/flat_check.py clocks tests/cases/clock_skewed_tap
 	CLUSTER_SRAMS=128 checks/expect_failure.sh 'clock_sinks: 96 SRAM clock pins at SS, not 128' \
 	    python3 checks/flat_check.py clocks tests/cases/clock_skewed_tap
+	CLUSTER_TAP_LATE=150 checks/expect_failure.sh 'clock_tap_budget: tap of u_core_l2' \
+	    python3 checks/flat_check.py clocks tests/cases/clock_skewed_tap
 
 # shares, on the routed layout where there is one
 CORE_CHECKED_DEF := $(or $(wildcard $(CORE)/final.def),$(CORE)/stitch.def)

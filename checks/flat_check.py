@@ -26,6 +26,11 @@ TAP_SPREAD = 15.0
 LATENCY = 595.0
 SKEW = 100.0
 
+# The latest tap's late arrival at SS that a core's clock share assumes
+# (CLUSTER_TAP_LATE, ps): the core flow holds its latest clock pin to 595 ps
+# less this figure, so the taps are held to it here. Unset, no tap is held.
+TAP_LATE = float(os.environ["CLUSTER_TAP_LATE"]) if os.environ.get("CLUSTER_TAP_LATE") else None
+
 
 class Failure(Exception):
     pass
@@ -324,6 +329,11 @@ def judge_clocks(directory, report):
             worst = max(taps.items(), key=lambda item: abs(item[1][1] - sum(late_taps) / 8))
             failures.append(f"clock_taps: tap arrivals spread {spread:.1f} ps at {corner}, limit {TAP_SPREAD:.0f}; "
                             f"furthest from the mean {worst[0]} at {worst[1][1]:.1f}")
+        if TAP_LATE is not None and corner == "SS":
+            core, (_, late) = max(taps.items(), key=lambda item: item[1][1])
+            if late > TAP_LATE:
+                failures.append(f"clock_tap_budget: tap of {core} at {late:.1f} ps at SS, over the {TAP_LATE:.1f} ps "
+                                "that the core's clock share leaves to the taps")
         if latest[2] > LATENCY:
             failures.append(f"clock_latency: {latest[2]:.1f} ps to {latest[0]} at {corner}, limit {LATENCY:.0f}")
         if skew > SKEW:

@@ -33,10 +33,18 @@ $(SIX_ROOT)/stamp: FORCE
 	ln -sfn ../../../signoff/ncc_cluster_6e $(SIX_ROOT)/signoff/ncc_cluster
 	touch $@
 
+# The taps' late arrival that the core's clock share assumes, as the core's
+# flow settings give it
+SIX_TAP_LATE := $(shell sed -n 's/^set cluster_tap_late \([0-9.]*\)$$/\1/p' $(SIX_FLOW)/config.tcl)
+ifeq ($(SIX_TAP_LATE),)
+$(error $(SIX_FLOW)/config.tcl sets no cluster_tap_late)
+endif
+
 # files of 3.0 for the scripts of 1.x
 SIX_CHECK_FILES := CORE_SDC=$(SIX_CORE_SDC) CLUSTER_SDC=$(SIX_CLUSTER_SDC) CORE_BUDGETS=$(SIX_CORE_SDC) \
     CORE_LIMITS=signoff/ncc_core_6e.limits.toml CORE_FLOW_SETTINGS=$(SIX_FLOW)/config.tcl \
-    CLUSTER_FLOW_SETTINGS=flow/cluster_6e/config.tcl CORE_VIEWS=$(SIX_ROOT)/ncc_core/views CLUSTER_SRAMS=128
+    CLUSTER_FLOW_SETTINGS=flow/cluster_6e/config.tcl CORE_VIEWS=$(SIX_ROOT)/ncc_core/views CLUSTER_SRAMS=128 \
+    CLUSTER_TAP_LATE=$(SIX_TAP_LATE)
 
 SIX_ROOT_TAKEN := $(addprefix -o $(SIX_ROOT)/,ncc_core/final.odb ncc_core/final.gds ncc_cluster/final.odb \
     ncc_cluster/final.gds $(foreach view,slow typical fast,ncc_core/views/ncc_core_$(view).lib))
@@ -90,7 +98,7 @@ check-ir-6e: $(SIX_IR_CORE)/report.json $(SIX_IR_CLUSTER)/report.json
 	    --bumps signoff/ncc_cluster_6e_bumps.toml --report $(SIX_CHECKS)/ir.rpt
 
 SIX_CHECK_STEPS := own-checks-6e-inputs own-checks-6e-levels check-latency-6e proof-sram-gating-6e \
-    check-cluster-floorplan-6e check-ir-6e
+    check-cluster-floorplan-6e check-ir-6e check-clock-share-6e check-clock-share-6e-selftest
 
 # Every check runs, and any failure fails the whole.
 own-checks-6e:
