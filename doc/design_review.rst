@@ -513,9 +513,11 @@ runs that covered them.
        to 610 ps. The plan's fallback, a faster tree above the taps,
        contradicted its unchanged H-tree.
      - high
-     - The split is fixed in numbers: the taps as 2.0's tree gives them,
-       at most 340 ps from a tap to the latest flop or SRAM clock in the
-       core. The core's tree has matched branches to the three engine
+     - The split is fixed in numbers: the core gets what the cluster's
+       latest tap leaves of 595 ps, 316.5 ps from its ``clk`` pin to the
+       latest flop or SRAM clock with the taps at up to 278.3 ps, which the
+       flat clock check holds to 278.5 ps. The core flow fails where its
+       latest pin is later than that share. The core's tree has matched branches to the three engine
        columns and each SRAM clock gate at leaf level beside its macro,
        and its latest clock pin was read at a trial tree on the first
        placement before the outline was fixed: 309.1 ps on the first

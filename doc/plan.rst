@@ -372,6 +372,11 @@ SRAM clock pin, with the SRAM clocks on the register tree.
      -
      - 100 ps
 
+The core flows of releases 1.x and 2.0 hold the mean ``clk`` arrival at the
+core's flops to the 300 ps at SS, as a budget, and do not read the latest
+pin. The 595 ps from the cluster pin to every flop and SRAM clock is held by
+the flat clock check of the cluster.
+
 The spine's registers hang on the row nodes and the root, and each of these
 leaves has a delay chain of two buffer sizes ahead of it that balances it to
 the cores' insertion delay at SS, so spine-to-core paths see little skew
@@ -1103,8 +1108,15 @@ arc. The taps keep their positions relative to the spine, so the H-tree is
 built as in 2.0, and in 2.0 they arrived at 278.9 to 280.7 ps late (about
 244 ps as the mean of early and late). The latest pin of 2.0, at 578.3 ps,
 was therefore about 298 ps behind its tap, or about 334 ps behind the taps'
-mean arrival, which is how the review counted it. The core's own tree gets
-at most 340 ps from its tap to its latest clock pin, on either count.
+mean arrival, which is how the review counted it.
+
+The core's share is what the six-engine cluster's latest tap leaves of the
+595 ps. Its taps arrive at up to 278.3 ps late at SS, which the share takes
+as 278.5 ps, so the core's tree gets 316.5 ps from its ``clk`` pin to its
+latest flop or SRAM clock pin, late at SS. The core flow reads that pin over
+every register clock pin and every SRAM clock pin, on the trial tree and on
+the routed core, and fails where it is later than the share. The flat clock
+check holds the cluster's taps to the 278.5 ps.
 
 The tree is built by the tool below the ``clk`` pin, with 2.0's cells and
 skew bound. Its branches to the three engine columns are matched, and each
@@ -1128,13 +1140,13 @@ core.
      - about 298 ps
      - 303.4 ps at the trial tree, 301.6 ps routed, 303.8 ps in the flat
        check
-     - 340 ps
+     - 316.5 ps
    * - pin to the latest flop or SRAM clock
      - 578.3 ps
      - 582.1 ps
      - 595 ps
 
-If the core cannot meet 340 ps, the tree above the taps is made faster, the
+If the core cannot meet its share, the tree above the taps is made faster, the
 spine's leaf chains are balanced again to the cores' new mean insertion
 delay, and the flat hold and port budget checks are run again. The first
 full pass needed none of this.

@@ -162,8 +162,9 @@ proc read_parasitics {spef} {
 }
 
 # Clock tree
-# The tree runs from the clk pin at the west edge's midpoint, within 300 ps
-# of insertion at SS.
+# The tree runs from the clk pin at the west edge's midpoint. The stages hold
+# the mean clk arrival at the flops to 300 ps at SS, as a budget; the latest
+# pin is held to the cluster's 595 ps by the flat clock check.
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 30
