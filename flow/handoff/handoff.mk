@@ -411,3 +411,8 @@ handoff-selftest:
 	checks/expect_failure.sh 'picked u_spine.u_router.u_out_west.spare[53]$$_DFFE_PP_/CLK for clk at SS' \
 	    python3 $(HANDOFF_SCRIPT) sdc ncc_cluster $(CLUSTER_SDC) --mode func --resolved tests/cases/handoff/sdc_pick/ncc_cluster_func_SS.txt \
 	    --signoff tests/cases/handoff/sdc_pick/signoff --out $(HANDOFF_WORK)/selftest_ncc_cluster_SS.sdc
+	checks/expect_failure.sh 'least setup slack in sign-off'"'"'s list of path ends is 11.20 ps, but its figure is 20.00 ps' \
+	    python3 $(HANDOFF_SCRIPT) slack-basis ncc_core tests/cases/handoff/sram_basis_bad
+	python3 $(HANDOFF_SCRIPT) slack-basis ncc_core tests/cases/handoff/sram_basis | \
+	    grep -q '^func   SS       +11.2 (estimate)              +12.7        +11.2        +22.7$$' || \
+	    { echo "selftest: the SRAM path's slack is not marked as an estimate"; exit 1; }

@@ -958,25 +958,123 @@ def pair_kind(entry):
 
 # reports
 
-def signoff_slack_table(report, level):
+# SRAM paths
+# The kit has views of the SRAMs at the typical corner only, which sign-off
+# times at SS and FF under a 10% derate. A slack whose worst path starts or
+# ends at an SRAM pin is therefore an estimate, and so is the least slack of
+# the SRAM paths wherever it is given.
+SRAM_BASIS = "typical-only SRAM view under a 10% derate"
+SRAM_INSTANCE = re.compile(r"^\s*(?:fakeram|fakeregfile)\w*\s+\\?(\S+)\s*\(")
+CHECKS = {"setup": ("setup", "output setup"), "hold": ("hold", "output hold")}
+
+
+def sram_instances(folder):
+    """Names of the SRAM instances in a sign-off run's netlist."""
+    path = need(os.path.join(folder, "layout", "final.v"), "sign-off's netlist")
+    found = set()
+    with open(path) as source:
+        for line in source:
+            match = SRAM_INSTANCE.match(line)
+            if match:
+                found.add(match.group(1))
+    return found
+
+
+def at_sram(pin, srams):
+    """Whether a pin, flat (u_core_l0/...) or of one level, is an SRAM pin."""
+    instance = pin.rsplit("/", 1)[0] if "/" in pin else ""
+    return instance in srams or instance.split("/", 1)[-1] in srams
+
+
+def path_ends(folder, mode, corner):
+    """{setup|hold: [(slack ps, end, start)]}, least slack first, from sign-off's list of path ends."""
+    path = need(os.path.join(folder, "timing", mode, corner, "sta.tsv"), f"sign-off's timing of {mode} {corner}")
+    ends = {"setup": [], "hold": []}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if not line.startswith("slack\t"):
+                continue
+            words = line.rstrip("\n").split("\t")
+            if len(words) != 7:
+                raise Failure(f"{path}:{number}: line not understood: {line.strip()[:80]}")
+            side = next((side for side, checks in CHECKS.items() if words[2] in checks), None)
+            if side is None:
+                continue
+            try:
+                slack = 1000 * float(words[4])
+            except ValueError:
+                raise Failure(f"{path}:{number}: line not understood: {line.strip()[:80]}")
+            ends[side].append((slack, words[5], words[6]))
+    for side in ends:
+        if not ends[side]:
+            raise Failure(f"{path} lists no {side} path end")
+        ends[side].sort()
+    return ends
+
+
+def slack_basis(folder, level, report):
+    """{(mode, corner, side): (slack, worst path at an SRAM, least SRAM path slack or None)}.
+
+    Fails unless the least slack of each list is the report's figure, so that the path judged is the figure's."""
+    srams = sram_instances(folder)
     figures = report.get("figures", {})
-    lines = [f"{level}: sign-off verdict {report.get('verdict')}",
-             f"{'mode':6} {'corner':6} {'setup':>8} {'hold':>8}"]
+    basis = {}
     for mode in MODES:
         for corner in CORNERS:
-            setup = figures.get(f"setup_slack_{mode}_{corner}_ns")
-            hold = figures.get(f"hold_slack_{mode}_{corner}_ns")
-            if setup is None or hold is None:
-                raise Failure(f"the sign-off report of {level} has no slack figures for {mode} {corner}")
-            lines.append(f"{mode:6} {corner:6} {1000 * setup:8.1f} {1000 * hold:8.1f}")
+            ends = path_ends(folder, mode, corner)
+            for side, rows in ends.items():
+                figure = figures.get(f"{side}_slack_{mode}_{corner}_ns")
+                if figure is None:
+                    raise Failure(f"the sign-off report of {level} has no {side} figure for {mode} {corner}")
+                slack, end, start = rows[0]
+                if abs(slack - 1000 * figure) > 0.05:
+                    raise Failure(f"{level} {mode} {corner}: the least {side} slack in sign-off's list of path ends "
+                                  f"is {slack:.2f} ps, but its figure is {1000 * figure:.2f} ps")
+                sram = next((row[0] for row in rows if at_sram(row[1], srams) or at_sram(row[2], srams)), None)
+                basis[(mode, corner, side)] = (slack, at_sram(end, srams) or at_sram(start, srams), sram)
+    return basis
+
+
+def marked(slack, estimate):
+    return f"{slack:+.1f}" + (" (estimate)" if estimate else "")
+
+
+def signoff_slack_table(report, level, folder):
+    basis = slack_basis(folder, level, report)
+    lines = [f"{level}: sign-off verdict {report.get('verdict')}",
+             "Slack of the worst path, and the least slack of the paths that start or end at an SRAM. A slack",
+             f"of such a path rests on the {SRAM_BASIS} and is an estimate, marked so in the first two columns.",
+             f"{'mode':6} {'corner':6} {'setup':>18} {'hold':>18} {'SRAM setup':>12} {'SRAM hold':>12}"]
+    for mode in MODES:
+        for corner in CORNERS:
+            setup, setup_sram, setup_least = basis[(mode, corner, "setup")]
+            hold, hold_sram, hold_least = basis[(mode, corner, "hold")]
+            least = [f"{value:+.1f}" if value is not None else "none" for value in (setup_least, hold_least)]
+            lines.append(f"{mode:6} {corner:6} {marked(setup, setup_sram):>18} {marked(hold, hold_sram):>18} "
+                         f"{least[0]:>12} {least[1]:>12}")
     return lines
+
+
+def slack_cell(basis, report, side):
+    slack, sram, _ = basis
+    if abs(slack - worst_slack(report, side)) > 0.05:
+        raise Failure(f"the worst {side} slack of {report.get('top')}'s path ends, {slack:.2f} ps, is not its figure")
+    return f"{slack:+.1f} ps" + (" (estimate)" if sram else "")
+
+
+def worst_basis(folder, level, report, side):
+    """(least slack over modes and corners, its path at an SRAM, least SRAM path slack or None)."""
+    basis = slack_basis(folder, level, report)
+    slack, sram, _ = min(value for key, value in basis.items() if key[2] == side)
+    least = [value[2] for key, value in basis.items() if key[2] == side and value[2] is not None]
+    return slack, sram, min(least) if least else None
 
 
 def timing_report(flat_dir, paths_dir, core_signoff, cluster_signoff, report_path, pairs_csv):
     lines = ["Timing of ncc_core and ncc_cluster (ps)", ""]
     lines.append(f"Each level on its own, from its sign-off run ({relative(core_signoff)}, {relative(cluster_signoff)}):")
     for level, folder in (("ncc_core", core_signoff), ("ncc_cluster", cluster_signoff)):
-        lines += signoff_slack_table(read_report(folder, level), level)
+        lines += signoff_slack_table(read_report(folder, level), level, folder)
     lines.append("")
 
     sessions = {}
@@ -997,6 +1095,13 @@ def timing_report(flat_dir, paths_dir, core_signoff, cluster_signoff, report_pat
     lines += judged
     lines += ["FAIL  " + failure for failure in failures]
     lines.append("flat timing: " + ("FAIL" if failures else "PASS"))
+    srams = sram_instances(core_signoff)
+    lines.append(f"Worst flat path of each session; an estimate where it starts or ends at an SRAM ({SRAM_BASIS}):")
+    for (mode, corner), session in sessions.items():
+        for side, (slack, start, end) in sorted(session["worst"].items()):
+            estimate = at_sram(start, srams) or at_sram(end, srams)
+            lines.append(f"  {mode:5} {corner:3} {side:5} {marked(slack, estimate):>18}  "
+                         f"{start} -> {end}")
     lines.append("")
 
     rows = []
@@ -1495,6 +1600,9 @@ def integration_note(source_path, out_path, flat_dir, core_signoff, cluster_sign
         raise Failure(f"{source_path} does not begin with its title")
 
     reports = {"ncc_core": read_report(core_signoff, "ncc_core"), "ncc_cluster": read_report(cluster_signoff, "ncc_cluster")}
+    folders = {"ncc_core": core_signoff, "ncc_cluster": cluster_signoff}
+    slacks = {(level, side): worst_basis(folders[level], level, reports[level], side)
+              for level in folders for side in ("setup", "hold")}
     power = power_figures(ir_core, ir_cluster, limits_path, build)
     drops = {"ncc_core": ir_drops(ir_core, "ncc_core", build)[2], "ncc_cluster": ir_drops(ir_cluster, "ncc_cluster", build)[2]}
     rails = sorted(drops["ncc_core"])
@@ -1516,7 +1624,9 @@ def integration_note(source_path, out_path, flat_dir, core_signoff, cluster_sign
                  f"{runs[0]} and {runs[1]}"
                  + (f", the power and IR runs {' and '.join(f'``{folder}``' for folder in power_runs)}" if power_runs else "")
                  + f", and the flat sessions in ``{relative(flat_dir)}`` ({'; '.join(sorted(parasitics))}). "
-                 "Power and IR drop rest on typical-only SRAM views and are estimates.")
+                 "Power and IR drop rest on typical-only SRAM views and are estimates, and so does the slack of "
+                 f"every path that starts or ends at an SRAM ({SRAM_BASIS}): such slacks are marked as estimates "
+                 "and are no signed-off margin.")
 
     def rails_of(level):
         return " / ".join(f"{drops[level][rail][0]:.2f}%" for rail in rails)
@@ -1527,9 +1637,12 @@ def integration_note(source_path, out_path, flat_dir, core_signoff, cluster_sign
     rows = [
         ("sign-off verdict", reports["ncc_core"].get("verdict"), reports["ncc_cluster"].get("verdict"), ""),
         ("setup slack, worst of func and shift at SS, TT and FF",
-         f"{worst_slack(reports['ncc_core'], 'setup'):+.1f} ps", f"{worst_slack(reports['ncc_cluster'], 'setup'):+.1f} ps", "0"),
-        ("hold slack, worst of the same", f"{worst_slack(reports['ncc_core'], 'hold'):+.1f} ps",
-         f"{worst_slack(reports['ncc_cluster'], 'hold'):+.1f} ps", "0"),
+         *(slack_cell(slacks[(level, "setup")], reports[level], "setup") for level in folders), "0"),
+        ("hold slack, worst of the same", *(slack_cell(slacks[(level, "hold")], reports[level], "hold")
+                                            for level in folders), "0"),
+        ("least setup and hold slack of the paths that start or end at an SRAM (estimates)",
+         *(" / ".join(f"{slacks[(level, side)][2]:+.1f} ps" if slacks[(level, side)][2] is not None else "none"
+                      for side in ("setup", "hold")) for level in folders), "0"),
         (f"static IR drop {' / '.join(rails)}", rails_of("ncc_core"), rails_of("ncc_cluster"),
          f"{limit_of('ncc_core')} (core), {limit_of('ncc_cluster')} (cluster)"),
         (f"IR drop of both levels together, {' / '.join(rails)}", "",
@@ -1721,7 +1834,10 @@ def manifest(handoff, out_path, entries_path, masks=(), title="Hand-off of ncc_c
             + (" with local changes to " + ", ".join(f"``{path}``" for path in changed) if changed else "") + ".",
             "The parasitics are sign-off's own extraction of each level's final layout, and the netlists are "
             "the ones that sign-off wrote from the same layout, without fill, tap and decap cells, so that their "
-            "names agree with the parasitics."]
+            "names agree with the parasitics.",
+            "Slacks of paths that start or end at an SRAM rest on the kit's typical-only SRAM views, timed at SS "
+            "and FF under a 10% derate, and are estimates, not signed-off margins: the timing report and the "
+            "integration note mark them."]
     if same:
         text.append("The SS, TT and FF parasitics of " + " and ".join(same) + " are one file under three names, "
                     "because the kit's extraction rules have a single RC corner.")
@@ -1822,6 +1938,10 @@ def main():
     bumps.add_argument("toml")
     bumps.add_argument("--csv", required=True)
 
+    basis = commands.add_parser("slack-basis", help="a level's slacks, marked as estimates where their paths meet an SRAM")
+    basis.add_argument("level")
+    basis.add_argument("folder", help="the level's sign-off run")
+
     timing = commands.add_parser("timing", help="slack of each level and flat, with the clock paths of each pair")
     timing.add_argument("--flat", required=True)
     timing.add_argument("--clock-paths", required=True)
@@ -1888,6 +2008,10 @@ def main():
             return 0
         if arguments.command == "lef":
             return check_lef(arguments.lef, arguments.report)
+        if arguments.command == "slack-basis":
+            print("\n".join(signoff_slack_table(read_report(arguments.folder, arguments.level), arguments.level,
+                                                arguments.folder)))
+            return 0
         if arguments.command == "budgets":
             return port_budgets(arguments.sdc, arguments.signoff, arguments.sdc_out, arguments.table_out,
                                 arguments.resolved)
