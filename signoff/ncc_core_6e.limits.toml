@@ -53,3 +53,11 @@ min = 0.975
 figure = "bench_engines"
 min = 6
 max = 6
+
+# Outline at 56% utilization of the die, set by die cost, on the four-engine
+# core's basis: 4,032 um2 of routed cells and taps and 7,384 um2 of SRAM, as
+# routed at the first full pass, over 0.56; 3,393 sites of 1.0's height,
+# 183.222 x 111.24 um.
+[[goal]]
+figure = "die_area_um2"
+max = 20385
