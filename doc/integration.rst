@@ -93,6 +93,15 @@ release layouts the two agree within 0.01 ps at both levels
 that a timer that takes an output's reference pin at its early arrival for
 setup reports lower output slacks than sign-off does.
 
+The kit has views of the SRAMs at the typical corner only, and sign-off
+times the SRAMs at SS and FF with them under a 10% derate. The slack of a
+path that starts or ends at an SRAM, such as a weight bank's read data into
+an engine's state word or the write data into a state memory, is therefore
+an estimate and no signed-off margin. The hand-off's timing report
+(``reports/timing.rpt``) and the figures at the end of these notes mark such
+slacks as estimates and give each level's least SRAM-path slack, which a
+chip timing budget should not count on.
+
 Core abstract and placements
 ----------------------------
 

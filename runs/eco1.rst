@@ -52,7 +52,7 @@ of the new cells alone at a density of 0.65, with every 1.0 cell locked.
    * - placed cells (sign-off), cell area
      - 19,622, 3,054.7 um2
      - 20,384, 3,142.3 um2
-   * - setup slack, worst of all modes and corners
+   * - setup slack, worst of all modes and corners (estimates: SRAM paths)
      - +52.0 ps
      - +11.6 ps (SS, weight bank 3's read data into
        ``u_regs.sat_accumulate[3]``)
@@ -238,7 +238,7 @@ their sign-off runs, with the four-state runs on the patched RTL. All pass.
    * - check
      - 1.0
      - 1.1
-   * - flat setup at SS, hold at FF
+   * - flat setup at SS (estimates: SRAM paths), hold at FF
      - +51.1 ps, +12.7 ps
      - +10.8 ps, +12.7 ps
    * - hold core to core, spine to core, core to spine (FF)

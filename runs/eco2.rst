@@ -117,7 +117,7 @@ writes that DEF again byte for byte.
    * - wire length
      - 190,818 um
      - 191,820 um
-   * - setup slack, worst of all modes and corners
+   * - setup slack, worst of all modes and corners (estimates: SRAM paths)
      - +11.6 ps (SS)
      - +11.2 ps (SS, weight bank 3's read data into
        ``u_regs.sat_accumulate[3]``)

@@ -16,7 +16,10 @@ The core's worst setup paths at SS still run from a weight bank's read data
 into the engine's state word, as in every routed core so far. 15 of the 20
 worst start at an SRAM and none ends at one; the rest start at the neuron
 group registers and end in the engine's update pipeline. The end points lie
-3.7 to 14.1 um from the nearest pin face (median 8.1 um)::
+3.7 to 14.1 um from the nearest pin face (median 8.1 um). The SRAM paths
+are timed on the typical-only SRAM views under a 10% derate, so their
+slacks, and the core's setup figure with them, are estimates
+(``runs/sram_paths.rst``)::
 
       +51.1  g_engine[3].u_engine.u_bank.u_macro/rd_out[0] (weight bank 3)
              -> g_engine[3].u_engine.sw_word[43]$_DFFE_PP_/D, 8.3 um from the weight bank 3 face

@@ -216,7 +216,8 @@ standard cells and taps, without SRAMs or fillers.
      - 220 to 287
      - 1,176, 2.46%
 
-Sign-off's own timing of ``final.def`` reads +52.0 ps of setup slack and
+Sign-off's own timing of ``final.def`` reads +52.0 ps of setup slack (an
+estimate, since its worst path starts at a weight bank, ``runs/sram_paths.rst``) and
 +15.0 ps of hold slack over both modes and all three corners (+38.2 and
 +14.3 ps before).
 

@@ -48,10 +48,10 @@ Sign-off figures
      - ncc_core
      - ncc_cluster
    * - setup slack, worst of func and shift at SS, TT and FF
-     - +52.0 ps
+     - +52.0 ps (estimate: weight bank 3's read data)
      - +174.2 ps
    * - hold slack
-     - +11.7 ps
+     - +11.7 ps (SRAM paths +21.8 ps, estimate)
      - +13.0 ps
    * - static IR drop VDD / VSS (limits 1.0% core, 1.5% cluster)
      - 0.80% / 0.75%
@@ -90,7 +90,8 @@ Own checks
    * - check
      - result
    * - flat timing, both levels, sign-off extraction
-     - setup +51.1 ps (SS), hold +12.7 ps (FF); core to core +80.1 ps,
+     - setup +51.1 ps (SS, estimate: an SRAM path), hold +12.7 ps (FF);
+       core to core +80.1 ps,
        spine to core +52.6 ps, core to spine +37.1 ps at FF
    * - core port budgets in all eight contexts
      - every budget holds
@@ -118,7 +119,8 @@ basis is the logic with the estimates: 4.4 + 11.7 = 16.1 mW a core and
 8 x 16.1 + 3.9 = 132.7 mW the cluster. The IR drop above is judged at the
 sum, 54.3 and 438 mW, and is therefore pessimistic against that basis.
 Timing of paths through the SRAMs rests on their typical-only views under a
-10% derate.
+10% derate, so their slacks are estimates, and the worst setup paths of the
+core and of the flat timing start at an SRAM (``runs/sram_paths.rst``).
 
 The split comes from the release run's power reports (per-instance power of
 ``ncc_core`` and ``ncc_cluster``, the SRAM instances summed apart) and from

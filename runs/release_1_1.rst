@@ -61,10 +61,10 @@ Sign-off figures of 1.1
      - ncc_core_eco1
      - ncc_cluster_eco1
    * - setup slack, worst of func and shift at SS, TT and FF
-     - +11.6 ps (1.0: +52.0)
+     - +11.6 ps, an estimate: weight bank 3's read data (1.0: +52.0)
      - +174.2 ps
    * - hold slack
-     - +12.7 ps (1.0: +11.7)
+     - +12.7 ps (1.0: +11.7); SRAM paths +21.6 ps (estimate)
      - +13.0 ps
    * - static IR drop VDD / VSS (limits 1.0% core, 1.5% cluster)
      - 0.80% / 0.75%
@@ -90,7 +90,7 @@ Sign-off figures of 1.1
      - 98.7%, 97.7%; 29 of 30, 20 of 20
 
 Own checks on the 1.1 build, from the same run: flat setup +10.8 ps at SS
-and hold +12.7 ps at FF; core to core +80.1 ps, spine to core +52.7 ps,
+(an estimate, on the same SRAM path) and hold +12.7 ps at FF; core to core +80.1 ps, spine to core +52.7 ps,
 core to spine +37.2 ps at FF; every core port budget holds in all eight
 contexts (least margin 6.5 ps, ``ring_out_ready`` input minimum in
 ``u_core_r0`` at FF, as in 1.0); taps within 1.4 ps, latest clock pin

@@ -86,10 +86,10 @@ Sign-off figures of 1.2
      - SIGNOFF FAIL: 29 checks passed; frozen and two goals have no
        result (tool rows)
    * - setup slack, worst of func and shift at SS, TT and FF
-     - +11.2 ps (1.1: +11.6)
+     - +11.2 ps, an estimate: weight bank 3's read data (1.1: +11.6)
      - +174.2 ps
    * - hold slack
-     - +12.7 ps
+     - +12.7 ps; SRAM paths +21.7 ps (estimate)
      - +13.0 ps
    * - static IR drop VDD / VSS (limits 1.0% core, 1.5% cluster;
        estimates)
@@ -123,7 +123,8 @@ Sign-off figures of 1.2
 Own checks on the 1.2 build
 ---------------------------
 
-Flat setup +10.5 ps at SS and hold +12.7 ps at FF; core to core +80.1 ps,
+Flat setup +10.5 ps at SS (an estimate, on the same SRAM path) and hold
++12.7 ps at FF; core to core +80.1 ps,
 spine to core +52.7 ps, core to spine +37.2 ps at FF; every core port
 budget holds in all eight contexts (least margin 6.5 ps,
 ``ring_out_ready`` input minimum in ``u_core_r0`` at FF, as in 1.0 and
@@ -222,10 +223,10 @@ taken as it was, and every sign-off run and own check ran again::
      - exit 0
      - 47 min 25 s
 
-The figures equal release 1.2's: at the core setup +11.2 ps and hold
-+12.7 ps, 54.3 mW; at the cluster setup +174.2 ps and hold +13.0 ps,
+The figures equal release 1.2's: at the core setup +11.2 ps (estimate, an
+SRAM path) and hold +12.7 ps, 54.3 mW; at the cluster setup +174.2 ps and hold +13.0 ps,
 438.4 mW (estimates, typical-only SRAM views); flat setup +10.5 ps at SS
-and hold +12.7 ps at FF, core to core +80.1 ps, spine to core +52.7 ps and
+(estimate, an SRAM path) and hold +12.7 ps at FF, core to core +80.1 ps, spine to core +52.7 ps and
 core to spine +37.2 ps at FF; taps within 1.4 ps, latest clock pin
 568.2 ps, skew 31.5 ps at SS; hold cells 2.51% and 2.52%, SLVT 0%.
 

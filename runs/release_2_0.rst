@@ -122,7 +122,7 @@ Sign-off figures of 2.0
      - SIGNOFF PASS, 30 checks (lock, levels and record included; not
        applicable: frozen, antenna, rebuilt, faults)
    * - setup at SS, hold at SS and FF (clk 1000 ps)
-     - +33.1 ps, +14.7 ps
+     - +33.1 ps, +14.7 ps; SRAM paths +84.6 ps and +22.7 ps (estimates)
      - +56.6 ps, +12.0 ps
    * - clock skew, latency at SS, slew at TT
      - 24.1 ps, 262.6 ps, 39.9 ps

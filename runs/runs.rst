@@ -6,7 +6,9 @@ Slacks are the worst over the stage's corners and modes, in ps, on the
 stage's own estimate (placement wires, global routes or extracted wires;
 "sign-off" rows are the sign-off command's own extraction). Area is the
 standard-cell area without SRAMs and fillers, in um2. The record of each run
-is in the file named in the last column.
+is in the file named in the last column. A slack whose worst path starts or
+ends at an SRAM rests on the typical-only SRAM views and is an estimate: the
+1.x core's and flat setup figures are, as ``runs/sram_paths.rst`` lists.
 
 .. list-table::
    :header-rows: 1

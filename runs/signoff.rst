@@ -31,7 +31,8 @@ The run on the layout built from the frozen RTL ends ``SIGNOFF PASS``, with
    * - figure
      - value
    * - setup slack, worst of func and shift at SS, TT, FF
-     - +59.2 ps
+     - +59.2 ps (its path was not recorded; in the release layout the worst
+       path starts at an SRAM, so treat it as an estimate)
    * - hold slack
      - +14.3 ps
    * - static IR drop (limit 1.0%)
@@ -141,7 +142,9 @@ signed off again (``--record`` renews ``runs/signoff.csv``):
      - ncc_cluster_ir.rst, ncc_cluster_clock.rst
 
 The last runs before the release, on commit 58962a8: ``ncc_core`` SIGNOFF
-PASS (28 checks; setup +52.0 ps, hold +11.7 ps); ``ncc_cluster`` SIGNOFF PASS (29 checks; setup +174.2 ps, hold +13.0 ps, IR 1.13% VDD and 1.15% VSS, DRC clean in 308 windows);
-``make own-checks`` passes (flat setup +51.1 ps, hold +12.7 ps, latest clock
+PASS (28 checks; setup +52.0 ps, an estimate whose path starts at a weight
+bank, hold +11.7 ps); ``ncc_cluster`` SIGNOFF PASS (29 checks; setup +174.2 ps, hold +13.0 ps, IR 1.13% VDD and 1.15% VSS, DRC clean in 308 windows);
+``make own-checks`` passes (flat setup +51.1 ps on the same kind of path, an
+estimate, hold +12.7 ps, latest clock
 pin 566.9 ps at SS, tap spread 1.4 ps, every core budget in all eight
 contexts). The release run from a clean checkout is in ``runs/release.rst``.

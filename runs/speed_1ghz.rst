@@ -452,8 +452,9 @@ core's first run, without ``--record``, passed every check but ``record``
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 28 checks (no frozen table, no ECO goals)
    * - setup at SS, hold at SS and FF
-     - +11.2 ps, +12.7 ps (1176 ps)
-     - +33.1 ps, +14.7 ps (1000 ps)
+     - +11.2 ps (estimate: an SRAM path), +12.7 ps (1176 ps)
+     - +33.1 ps, +14.7 ps (1000 ps); SRAM paths +84.6 ps and +22.7 ps
+       (estimates)
    * - clock skew, latency at SS, slew at TT
      - 
      - 24.1 ps, 262.6 ps, 39.9 ps
@@ -621,8 +622,8 @@ mask list, because every layer is new.
      - 1.2 (850 MHz)
      - 2.0 (1 GHz)
    * - sign-off setup / hold, core
-     - +11.2 / +12.7 ps
-     - +33.1 / +14.7 ps
+     - +11.2 (estimate: an SRAM path) / +12.7 ps
+     - +33.1 / +14.7 ps; SRAM paths +84.6 / +22.7 ps (estimates)
    * - sign-off setup / hold, cluster
      - +174.2 / +13.0 ps
      - +56.6 / +12.0 ps

@@ -342,7 +342,7 @@ $(HANDOFF)/MANIFEST.rst: $(HANDOFF_VIEWS)
 	    'reports/ncc_core_abstract.rpt|pin sides and supply layers of the core abstract|made:$(CORE_VIEWS)/ncc_core.lef' \
 	    'reports/ncc_core_sdc.rpt|port slacks at SS and FF under the handed-off core SDC of each corner, without the helper, against sign-off|made:$(CORE_SDC):$(SIGNOFF_CORE)' \
 	    'reports/ncc_cluster_sdc.rpt|port slacks at SS and FF under the handed-off cluster SDC of each corner, without the helper, against sign-off|made:$(CLUSTER_SDC):$(SIGNOFF_CLUSTER)' \
-	    'reports/timing.rpt|slack of each level and flat, with the clock paths of the boundary pairs|made:$(FLAT):$(SIGNOFF_CORE):$(SIGNOFF_CLUSTER)' \
+	    'reports/timing.rpt|slack of each level and flat, with SRAM paths marked as estimates, and the clock paths of the boundary pairs|made:$(FLAT):$(SIGNOFF_CORE):$(SIGNOFF_CLUSTER)' \
 	    'reports/timing_pairs.csv|every boundary pair with its branch point and CRPR|made:$(FLAT)' \
 	    'reports/clocks.rpt|tap spread, latency and skew, flat|made:$(FLAT)' \
 	    'reports/clock_pins.csv|clock latency of every flop and SRAM clock pin at SS and FF, flat|made:$(FLAT)' \
