@@ -612,6 +612,16 @@ Targets
    * - four accumulates a cycle per core (0.975 per engine and cycle)
      - workload run, ``FIGURE accumulates_per_cycle`` and ``FIGURE engines``
 
+The kit has views of the SRAMs at the typical corner only. Sign-off times
+them at SS and FF with those views under a 10% derate, twice the 5% of the
+other cells, and no measure of the real margin exists. A setup or hold
+figure whose worst path starts or ends at an SRAM pin is therefore an
+estimate, and so is the least slack of the SRAM paths of each level. The
+README, the release records and the hand-off's timing report and
+integration note mark such figures as estimates, and give the SRAM paths'
+least slack beside each level's worst. Figures of paths without an SRAM
+are sign-off figures.
+
 RTL freeze
 ----------
 
@@ -1130,15 +1140,15 @@ core.
 
    * - segment
      - 2.0 (release run)
-     - six-engine cluster, first full pass
+     - six-engine cluster, the first full pass's layout
      - limit
    * - pin to the eight taps
      - 278.9 to 280.7 ps
      - 271.7 to 278.3 ps
-     - within 15 ps
+     - within 15 ps, the latest at most 278.5 ps
    * - tap to the latest clock pin inside a core
      - about 298 ps
-     - 303.4 ps at the trial tree, 301.6 ps routed, 303.8 ps in the flat
+     - 315.4 ps at the trial tree, 301.6 ps routed, 303.8 ps in the flat
        check
      - 316.5 ps
    * - pin to the latest flop or SRAM clock

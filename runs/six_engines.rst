@@ -177,8 +177,10 @@ two.
 Clock tree
 ~~~~~~~~~~
 
-The core's share of the 595 ps from the cluster's pin is 340 ps from its
-tap to the latest flop or SRAM clock (review finding D-1). The tree builder
+The first pass gave the core 340 ps of the 595 ps from the cluster's pin,
+from its tap to the latest flop or SRAM clock (review finding D-1); the
+share is now what the cluster's latest tap leaves (Clock share check,
+below). The tree builder
 builds below the ``clk`` pin with the 2.0 settings. The latest clock pin is
 read as the flat check reads it, as the late rising arrival at SS from the
 ``clk`` pin, over every register and SRAM clock pin.
@@ -317,10 +319,10 @@ check against ``runs/signoff.csv``.
      - ncc_core_6e
      - ncc_cluster_6e
    * - setup at SS, func and shift
-     - +125.2 ps
+     - +125.2 ps; SRAM paths +149.3 ps (estimate)
      - +130.7 ps
    * - hold at SS and FF
-     - +13.7 ps (FF)
+     - +13.7 ps (FF); SRAM paths +23.3 ps (estimate)
      - +15.3 ps (FF)
    * - static IR drop, worse rail
      - 0.357% (limit 1.0%)
@@ -415,6 +417,66 @@ comparison script, run by hand on the 6E LEF against 1.0's, found the
 outline as the one difference.
 
 
+Clock share check
+~~~~~~~~~~~~~~~~~
+
+The core flows of 1.x and 2.0 hold only the mean ``clk`` arrival at the
+flops to a budget. A tree with a late tail passes that, and the first pass
+held the six-engine core the same way against 340 ps, although its taps
+arrived at up to 278.3 ps late at SS and so left the core only 316.7 ps: a
+core could pass its own flow and sign-off and fail the flat check one
+iteration later. The six-engine flow now has a check of its own
+(``flow/core_6e/clock_share.tcl``), run on the trial tree and on the routed
+core in one-corner sessions at SS. It reads the late rising ``clk`` arrival
+from the core's ``clk`` pin at every register clock pin and at every SRAM
+clock pin, 22 in all, since the register list holds only one of the two
+clock pins of each state memory. The share is 595 ps less the taps' 278.3 ps,
+taken as 278.5 ps, so 316.5 ps. Routing waits for the trial tree's check,
+and the GDS and views for the routed core's. The flat clock check holds the
+cluster's latest tap at SS to the same 278.5 ps (``CLUSTER_TAP_LATE``, read
+from the core's flow settings), and its self-test fails a case held to
+150 ps.
+
+``make signoff-6e`` from a clean checkout of 440224f with an empty build
+folder exited 0 in 31 min 15 s. Both layouts gave the sign-off figures of
+the first pass to the last digit.
+
+.. list-table:: Latest clock pin against the core's share (late, SS, from the ``clk`` pin)
+   :header-rows: 1
+
+   * - session
+     - mean at the flops
+     - latest pin
+     - share
+   * - trial tree, placement-estimated wires
+     - 280.4 ps
+     - 315.4 ps, ``g_engine[5].u_engine.acc_forward[1]``
+     - 316.5 ps
+   * - routed core, extracted
+     - 266.0 ps
+     - 301.6 ps, ``g_engine[3].u_engine.u_update.s2_current[0]``
+     - 316.5 ps
+   * - flat, behind the latest tap (l1, 278.3 ps)
+     -
+     - 303.8 ps (582.1 ps from the cluster pin)
+     - 316.5 ps (595 ps)
+   * - self-test on the trial tree
+     - 280.4 ps
+     - 315.4 ps
+     - 290 ps: fails on the latest pin, not on the mean
+
+The trial tree reads 13.8 ps later than the routed core and keeps only
+1.1 ps of the share, so a netlist that grows the tree can stop the flow
+at the trial check where the routed core would still pass.
+
+The flat clock check takes its sinks from the register list too, so it
+reads one of the two clock pins of each state memory, 128 of the
+cluster's 176 SRAM clock pins here (96 of 128 with four engines). In this core the two
+clock pins of a state memory see the clock within 0.4 ps of each other and
+over 25 ps before the latest pin, so the cluster's figure holds, but the
+check does not read the second pin.
+
+
 Outline
 -------
 
@@ -463,11 +525,13 @@ What failed and what was not run
   own run holds it.
 - The latency bench exercises engines 0 to 3 only.
 - Margins that closure should watch: the latest clock pin is 12.9 ps under
-  595 ps; ``ring_out_ready`` keeps 9.5 ps of hold budget at FF and
+  595 ps, and the core's trial tree 1.1 ps under its share of 316.5 ps; ``ring_out_ready`` keeps 9.5 ps of hold budget at FF and
   ``ev_out_ready`` 15.2 ps of setup budget at SS; the taps spread by 6.6 ps
   at SS (1.8 ps in 2.0), the two northern rows 5 to 6 ps earlier than the
   two southern ones, which the H-tree's matched layout does not explain and
   which was not traced.
+- The flat clock check reads one of the two clock pins of each state
+  memory (Clock share check); the core's own check reads both.
 - Not run: a hand-off of 3.0 (``make handoff`` builds 1.x and 2.0 only), the
   release bars (``--release``), and a tree above the taps made faster,
   which the first pass did not need.
