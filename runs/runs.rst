@@ -395,3 +395,33 @@ ends at an SRAM rests on the typical-only SRAM views and is an estimate: the
      - 0 (sampled windows)
      - 3,923, 2,798
      - six_engines.rst
+   * - ncc_core_6e, ncc_cluster_6e
+     - 440224f
+     - ``make signoff-6e`` from a clean checkout with the core's clock share check (trial tree 315.4 ps, routed 301.6 ps, share 316.5 ps) and the taps held to 278.5 ps, exit 0 in 31 min 15 s: SIGNOFF PASS at both levels (no locked limits beside the checkout, so lock not judged), every own check passes
+     - +125.2, +130.7 (sign-off); flat +119.9
+     - 0
+     - +13.7, +15.3 (sign-off); flat +13.7
+     - 
+     - 0 (sampled windows)
+     - 3,923, 2,798
+     - six_engines.rst
+   * - ncc_core_6e, ncc_cluster_6e
+     - 3b3bfd8
+     - ``make signoff-6e`` from a clean checkout after the die-area goal joined the limits, 31 min 9 s: core 28 passed and failed only the goal (20,622 against 20,385 um2), cluster 29 passed and failed only levels; every own check passes
+     - +125.2, +130.7 (sign-off); flat +119.9
+     - 0
+     - +13.7, +15.3 (sign-off); flat +13.7
+     - 
+     - 0 (sampled windows)
+     - 3,923, 2,798
+     - six_engines.rst
+   * - every release, both levels
+     - 440224f
+     - layouts of 1.0, 1.1, 1.2 and 2.0 rebuilt, ``signoff run --only slack`` on each level and the flat sessions on those runs: every slack equals its release run's; the 1.x core and flat setup paths start at a weight bank (estimates)
+     - 1.x core +52.0, +11.6, +11.2; 2.0 +33.1 (sign-off)
+     - 0
+     - +11.7, +12.7, +12.7; +14.7 (sign-off)
+     - 
+     - 
+     - 
+     - sram_paths.rst

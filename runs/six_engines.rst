@@ -438,8 +438,17 @@ from the core's flow settings), and its self-test fails a case held to
 150 ps.
 
 ``make signoff-6e`` from a clean checkout of 440224f with an empty build
-folder exited 0 in 31 min 15 s. Both layouts gave the sign-off figures of
-the first pass to the last digit.
+folder exited 0 in 31 min 15 s, with ``SIGNOFF PASS`` at both levels under
+the limits of that commit (28 and 29 checks: the checkout had no locked
+limits beside it, so ``lock`` had nothing to judge; run again with them,
+``lock`` failed on the core's changed limits file). Both layouts gave the sign-off figures of the
+first pass to the last digit. Once the die-area goal joined the limits
+(Outline, below), the same target on a clean checkout of 3b3bfd8 rebuilt
+both levels again in 31 min 9 s with the same figures: ``ncc_core_6e``
+passed 28 checks and failed only the goal (``die_area_um2: 20622 (at most
+20385)``), ``ncc_cluster_6e`` passed 29 and failed only ``levels`` on the
+core's fail, and every own check passed, the clock share check and its
+self-test among them.
 
 .. list-table:: Latest clock pin against the core's share (late, SS, from the ``clk`` pin)
    :header-rows: 1
@@ -481,14 +490,17 @@ Outline
 -------
 
 The routed core holds 3,923.2 um2 of cells, 108.8 um2 of taps (3,732) and
-7,383.6 um2 of SRAM, 11,415.6 um2 in all. At 56% that asks for 20,385.0
-um2 of rows, 185.05 um at 110.16 um, and the nearest odd site count is
-3,427 sites, 185.058 um. The die area that this content asks for is
-therefore 185.058 x 111.24 um, **20,585.9 um2**, the figure for the limits.
-The first pass's outline, 185.382 x 111.24 um (20,621.9 um2, 3,433 sites),
-is 36 um2 (0.17%) larger; the estimate from synthesis was 1.35 times the
-synthesized cells and the routed core held 1.34 times. With the narrower
-core the cluster becomes 402.57 x 471.96 um.
+7,383.6 um2 of SRAM, 11,415.6 um2 in all. The first pass read 56% of the
+rows and asked for 185.058 x 111.24 um (20,585.9 um2). The locked limits
+count utilization on the die instead, as the four-engine core's
+15,516 um2 is counted (56.0% of its die): 11,416 um2 over 0.56 is
+20,385 um2, 3,393 sites of 1.0's height, 183.222 x 111.24 um, and the
+core's die-area goal is now at most 20,385 um2. The first pass's outline,
+185.382 x 111.24 um (20,621.9 um2, 3,433 sites), is 1.2% over that goal,
+so ``ncc_core_6e`` fails it until the core is laid out 40 sites narrower;
+the cluster then becomes about 398.90 x 471.96 um. The estimate from
+synthesis was 1.35 times the synthesized cells, and the routed core held
+1.34 times.
 
 The RTL of release 3.0 is ``rtl_1ghz`` as frozen at d152a37 with
 ``derivative/engines_6.patch`` of 2d08929, and is declared frozen in the
@@ -510,8 +522,10 @@ clean checkout of 690c12a passed all 50 steps in 20 min 24 s.
 What failed and what was not run
 --------------------------------
 
-- The release is not made. The outline above must join the limits first,
-  and the core is then laid out in it.
+- The release is not made. The outline has joined the limits as a
+  die-area goal of at most 20,385 um2, which the first pass's core
+  (20,621.9 um2) fails; the core and cluster are laid out in the narrower
+  outline at closure.
 - The core's record check and the cluster's ``levels`` check failed on the
   first runs for want of a record row; the rows are in ``runs/signoff.csv``,
   and the run from committed files passes both.
