@@ -109,8 +109,28 @@ variation between corners may take.
 What this does not cover
 ------------------------
 
+- Of the hand-offs, those of 2.0 and 1.2 were written again with the
+  marking, on the integration build at 42a04c1: ``make signoff-1ghz``
+  (``SIGNOFF PASS`` at both levels, every own check passing, 21 min 32 s)
+  then ``make handoff-1ghz`` (5 min 1 s), and ``make signoff-eco2``
+  (``SIGNOFF PASS`` at both levels, every own check passing, 20 min 21 s)
+  then ``make handoff-eco2``
+  (5 min 52 s). The 1.0 and 1.1 hand-offs were not written again; the same
+  code writes them.
 - No SS or FF view of the SRAMs exists in the kit, so no figure here
   bounds the real margin of an SRAM path, and no derate study was made.
-- The hand-offs already written for 1.0 to 2.0 predate the marking. A
-  ``make handoff`` from the present commit marks the SRAM paths in each
-  timing report and integration note, but none was run for this record.
+
+The 1.2 hand-off's timing report (``reports/timing.rpt``) reads::
+
+    ncc_core: sign-off verdict PASS
+    mode   corner              setup               hold   SRAM setup    SRAM hold
+    func   SS       +11.2 (estimate)              +33.0        +11.2       +108.8
+    func   FF                 +260.2              +12.7       +408.0        +21.7
+    ...
+      func  SS  setup   +10.5 (estimate)  u_core_l1/g_engine[3].u_engine.u_bank.u_macro/rd_out[0] -> u_core_l1/u_regs.sat_accumulate[3]$_SDFF_PP0_/D
+
+and the 2.0 integration note's figures::
+
+    setup slack, worst of func and shift at SS, TT and FF    +33.1 ps         +56.6 ps
+    hold slack, worst of the same                            +14.7 ps         +12.0 ps
+    least setup and hold slack of the SRAM paths (estimates) +84.6 / +22.7 ps none / none
