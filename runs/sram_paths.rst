@@ -114,9 +114,8 @@ What this does not cover
   (``SIGNOFF PASS`` at both levels, every own check passing, 21 min 32 s)
   then ``make handoff-1ghz`` (5 min 1 s), and ``make signoff-eco2``
   (``SIGNOFF PASS`` at both levels, every own check passing, 20 min 21 s)
-  then ``make handoff-eco2``
-  (5 min 52 s). The 1.0 and 1.1 hand-offs were not written again; the same
-  code writes them.
+  then ``make handoff-eco2`` (5 min 52 s). The 1.0 and 1.1 hand-offs were
+  not written again; the same code writes them.
 - No SS or FF view of the SRAMs exists in the kit, so no figure here
   bounds the real margin of an SRAM path, and no derate study was made.
 
