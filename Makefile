@@ -395,12 +395,39 @@ check-clocks: $(FLAT)/func_SS.txt $(FLAT)/func_FF.txt
 check-flat-selftest:
 	checks/expect_failure.sh 'flat_core_to_core_hold;port_budgets: ev_in_ready' python3 checks/flat_check.py timing tests/cases/flat_timing_bad
 
-check-clocks-selftest:
-	checks/expect_failure.sh 'clock_taps' python3 checks/flat_check.py clocks tests/cases/clock_skewed_tap
-	CLUSTER_SRAMS=128 checks/expect_failure.sh 'clock_sinks: 96 SRAM clock pins at SS, not 128' \
+# The second-pin case is timed by the session script itself: each core's
+# state memory has its write clock behind more delay cells than its read
+# clock, and only the write clock is over 595 ps.
+SECOND_PIN := $(CHECKS)/second_pin
+SECOND_PIN_CASE := tests/cases/clock_second_pin
+SECOND_PIN_SESSIONS := $(SECOND_PIN)/func_SS.txt $(SECOND_PIN)/func_FF.txt
+
+$(SECOND_PIN_SESSIONS): $(SECOND_PIN)/func_%.txt: checks/flat_timing.tcl $(wildcard $(SECOND_PIN_CASE)/*)
+	@mkdir -p $(SECOND_PIN)
+	@rm -f $@
+	MODE=func CORNER=$* OUT=$@ CORE_SOURCE=routed CLUSTER_SOURCE=routed \
+	CORE_NETLIST=$(SECOND_PIN_CASE)/ncc_core.v CLUSTER_NETLIST=$(SECOND_PIN_CASE)/ncc_cluster.v \
+	CORE_SPEF=$(SECOND_PIN_CASE)/ncc_core.spef CLUSTER_SPEF=$(SECOND_PIN_CASE)/ncc_cluster.spef \
+	CORE_SDC=$(SECOND_PIN_CASE)/ncc_core.sdc CLUSTER_SDC=$(SECOND_PIN_CASE)/ncc_cluster.sdc \
+	$(call layout,checks/flat_timing.tcl,$(SECOND_PIN)/func_$*.log)
+
+$(SECOND_PIN_SESSIONS): LAYOUT_LIMIT := 300
+
+check-clocks-selftest: $(SECOND_PIN_SESSIONS)
+	CLUSTER_SRAM_CLOCKS=96 checks/expect_failure.sh 'clock_taps' python3 checks/flat_check.py clocks tests/cases/clock_skewed_tap
+	checks/expect_failure.sh 'clock_sinks: 96 SRAM clock pins on the macros at SS, not 128' \
 	    python3 checks/flat_check.py clocks tests/cases/clock_skewed_tap
-	CLUSTER_TAP_LATE=150 checks/expect_failure.sh 'clock_tap_budget: tap of u_core_l2' \
+	@rm -rf $(CHECKS)/untimed_pin && mkdir -p $(CHECKS)/untimed_pin
+	for corner in SS FF; do \
+	    sed 's/^macro_clocks 96$$/macro_clocks 97/' tests/cases/clock_skewed_tap/func_$$corner.txt \
+	        > $(CHECKS)/untimed_pin/func_$$corner.txt; \
+	done
+	CLUSTER_SRAM_CLOCKS=97 checks/expect_failure.sh 'clock_sinks: 96 SRAM clock pins timed on clk at SS, of 97 on the macros' \
+	    python3 checks/flat_check.py clocks $(CHECKS)/untimed_pin
+	CLUSTER_SRAM_CLOCKS=96 CLUSTER_TAP_LATE=150 checks/expect_failure.sh 'clock_tap_budget: tap of u_core_l2' \
 	    python3 checks/flat_check.py clocks tests/cases/clock_skewed_tap
+	CLUSTER_SRAM_CLOCKS=16 checks/expect_failure.sh 'to u_core_l0/u_state/wclk at SS, limit 595' \
+	    python3 checks/flat_check.py clocks $(SECOND_PIN)
 
 # shares, on the routed layout where there is one
 CORE_CHECKED_DEF := $(or $(wildcard $(CORE)/final.def),$(CORE)/stitch.def)

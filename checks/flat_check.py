@@ -14,12 +14,13 @@ CORNERS = ("SS", "FF")
 CROSSINGS = ("core_to_core", "spine_to_core", "core_to_spine")
 FIELDS = {
     "session": 2, "inputs": 4, "parasitics": 3, "clocks": 3, "slack": 3, "worst": 4, "crossing": 7,
-    "sinks": 1, "sink": 6, "tap": 4, "mean": 4, "port": 5, "untimed": 3, "end": 0,
+    "macro_clocks": 1, "sinks": 1, "sink": 6, "tap": 4, "mean": 4, "port": 5, "untimed": 3, "end": 0,
 }
 
-# SRAM clock pins of the eight cores, one an SRAM: 96 with four engines a
-# core, 128 with six (CLUSTER_SRAMS)
-CLUSTER_SRAMS = int(os.environ.get("CLUSTER_SRAMS", "96"))
+# SRAM clock pins of the eight cores (CLUSTER_SRAM_CLOCKS): one a memory and
+# two a state memory (rclk, wclk), 128 with four engines a core and 176 with
+# six
+CLUSTER_SRAM_CLOCKS = int(os.environ.get("CLUSTER_SRAM_CLOCKS", "128"))
 
 # Limits of the clock tree (ps)
 TAP_SPREAD = 15.0
@@ -56,6 +57,8 @@ def read_session(directory, mode, corner):
                         raise Failure(f"{path}: holds session {' '.join(values)}")
                 elif key in ("inputs", "parasitics", "sinks"):
                     session[key] = values
+                elif key == "macro_clocks":
+                    session["macro_clocks"] = int(values[0])
                 elif key == "clocks":
                     session["clocks"] = values[0]
                     session["clock_loads"] = (int(values[1]), int(values[2]))
@@ -319,12 +322,20 @@ def judge_clocks(directory, report):
         latest = max(sinks, key=lambda sink: sink[2])
         earliest = min(sinks, key=lambda sink: sink[2])
         skew = latest[2] - earliest[2]
+        if "macro_clocks" not in session:
+            raise Failure(f"{session['path']} has no macro_clocks line: its SRAM clock pins were not taken "
+                          "from the macros")
         srams = sum(1 for sink in sinks if sink[4].startswith("fake"))
         report(f"{corner:6} {len(taps):5} {spread:10.1f} {len(sinks):6} {latest[2]:8.1f} {skew:6.1f}  {latest[0]}")
         report("       taps: " + ", ".join(f"{core[-2:]} {late:.1f}" for core, (early, late) in sorted(taps.items())))
-        report(f"       earliest sink {earliest[0]} {earliest[2]:.1f}; SRAM clock pins {srams}")
-        if srams != CLUSTER_SRAMS:
-            failures.append(f"clock_sinks: {srams} SRAM clock pins at {corner}, not {CLUSTER_SRAMS}")
+        report(f"       earliest sink {earliest[0]} {earliest[2]:.1f}; SRAM clock pins {srams} timed on clk, "
+               f"{session['macro_clocks']} on the macros")
+        if srams != session["macro_clocks"]:
+            failures.append(f"clock_sinks: {srams} SRAM clock pins timed on clk at {corner}, of "
+                            f"{session['macro_clocks']} on the macros")
+        if session["macro_clocks"] != CLUSTER_SRAM_CLOCKS:
+            failures.append(f"clock_sinks: {session['macro_clocks']} SRAM clock pins on the macros at {corner}, "
+                            f"not {CLUSTER_SRAM_CLOCKS}")
         if spread > TAP_SPREAD:
             worst = max(taps.items(), key=lambda item: abs(item[1][1] - sum(late_taps) / 8))
             failures.append(f"clock_taps: tap arrivals spread {spread:.1f} ps at {corner}, limit {TAP_SPREAD:.0f}; "

@@ -171,11 +171,28 @@ proc pin_times {command pin {clock {\S+}}} {
 
 proc known {values} { lsearch -all -inline -regexp $values {^-?[\d.]+$} }
 
-# Clock arrivals at the register and SRAM clock pins, and arrivals of clk
-# at the first cells behind each core's clk pin, which stand for its tap.
-# Clock gates are no sinks of the tree.
+# Clock arrivals at every flop and SRAM clock pin, and arrivals of clk at
+# the first cells behind each core's clk pin, which stand for its tap.
+# Clock gates are no sinks of the tree. The register list holds only one of
+# the two clock pins (rclk, wclk) of a state memory, so the SRAM clock pins
+# are taken from the macros themselves: every input pin of a macro that a
+# clock reaches. Their number is written for the check, which holds every
+# one of them to a clk arrival.
+set macro_clock_pins {}
+foreach master $macro_masters {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master" *] {
+        foreach pin [get_pins -quiet -of_objects $cell -filter {direction == input}] {
+            if {[sta::is_clock $pin]} { lappend macro_clock_pins $pin }
+        }
+    }
+}
+puts $out "macro_clocks [llength $macro_clock_pins]"
 set sinks {}
-foreach pin [all_registers -clock_pins] {
+set sink_names [dict create]
+foreach pin [concat $macro_clock_pins [all_registers -clock_pins]] {
+    set name [get_full_name $pin]
+    if {[dict exists $sink_names $name]} continue
+    dict set sink_names $name 1
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $master]} continue
     foreach clock {clk ring_clk} {

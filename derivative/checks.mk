@@ -43,7 +43,7 @@ endif
 # files of 3.0 for the scripts of 1.x
 SIX_CHECK_FILES := CORE_SDC=$(SIX_CORE_SDC) CLUSTER_SDC=$(SIX_CLUSTER_SDC) CORE_BUDGETS=$(SIX_CORE_SDC) \
     CORE_LIMITS=signoff/ncc_core_6e.limits.toml CORE_FLOW_SETTINGS=$(SIX_FLOW)/config.tcl \
-    CLUSTER_FLOW_SETTINGS=flow/cluster_6e/config.tcl CORE_VIEWS=$(SIX_ROOT)/ncc_core/views CLUSTER_SRAMS=128 \
+    CLUSTER_FLOW_SETTINGS=flow/cluster_6e/config.tcl CORE_VIEWS=$(SIX_ROOT)/ncc_core/views CLUSTER_SRAM_CLOCKS=176 \
     CLUSTER_TAP_LATE=$(SIX_TAP_LATE)
 
 SIX_ROOT_TAKEN := $(addprefix -o $(SIX_ROOT)/,ncc_core/final.odb ncc_core/final.gds ncc_cluster/final.odb \
