@@ -150,15 +150,17 @@ branch.
      - 283.4 to 284.8 ps
      - 188.1 to 189.7 ps
    * - cluster pin to the cores' flops and SRAM clock pins
-     - 546.2 to 566.9 ps
-     - 331.2 to 345.4 ps
+     - 546.1 to 566.9 ps
+     - 331.1 to 345.4 ps
    * - cluster pin to the spine's ``clk`` flops
      - 536.7 to 564.6 ps
      - 307.7 to 339.2 ps
 
-These are flat figures with sign-off's extraction of both levels from the
-release run (``build/handoff/reports/clocks.rpt`` and ``htree_taps.rpt``);
-the limit is 595 ps from the cluster pin to any flop or SRAM clock, with the
+These are flat figures with sign-off's extraction of both levels, read by
+the clock check over every flop and SRAM clock pin, both of each state
+memory, on the 1.0 layout rebuilt at 7334125 (the hand-off lists them in
+``reports/clocks.rpt``, ``clock_pins.csv`` and ``htree_taps.rpt``); the
+limit is 595 ps from the cluster pin to any flop or SRAM clock, with the
 taps within 15 ps of each other. The chip's tree should deliver ``clk`` to
 every cluster pin with the same arrival, since the mesh budgets count from the mean clock arrival at the
 port registers of both clusters of a link. ``ring_clk`` (5 ns) enters on the

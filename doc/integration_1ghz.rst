@@ -173,7 +173,8 @@ to its ungated 1.2 wrapper in every cycle (``make proof-sram-gating``).
    * - where it shows
      - what the chip team sees
    * - clock latency
-     - each of the 96 SRAM clock pins of the cluster is reached through its
+     - each of the 128 SRAM clock pins of the cluster (one on each SRAM and
+       a second, ``wclk``, on each state memory) is reached through its
        gate; ``reports/clock_pins.csv`` lists them with the flops
    * - power
      - an SRAM's clock energy falls to the cycles that access it

@@ -19,9 +19,11 @@ a time-out, and has a bad input under ``tests/cases`` on which it must fail.
        hold across the core boundary, the core's port budgets in every
        context
    * - ``check-clocks``
-     - ``checks/flat_check.py clocks``
+     - ``checks/flat_timing.tcl``, ``checks/flat_check.py clocks``
      - tap arrivals within 15 ps, cluster pin to every flop and SRAM clock
-       at most 595 ps, skew at most 100 ps
+       at most 595 ps, skew at most 100 ps; the SRAM clock pins are taken
+       from the macros, both of each state memory, and every one must have
+       a ``clk`` arrival (128 in the cluster, 176 with six engines)
    * - ``check-shares``
      - ``checks/shares.py``
      - hold buffers under 8% of the core's cell area and 10% flat, SLVT at
@@ -40,7 +42,10 @@ a time-out, and has a bad input under ``tests/cases`` on which it must fail.
      - the mutants that the testbench lets pass: see below
 
 ``make own-checks`` runs the first five and ``make own-checks-selftest`` runs each
-on its bad input. The selftests take a few seconds and need no layout.
+on its bad input. The selftests take a few seconds and need no layout; the
+clock self-test's second-pin case is a small netlist that the session
+script times (``tests/cases/clock_second_pin``, written by its
+``make_core.py``).
 
 Inputs
 ------
@@ -425,8 +430,19 @@ Bad inputs
      - ``flat_core_to_core_hold: func FF worst -12.4 ps on 1 pairs``,
        ``port_budgets: ev_in_ready out max seen 930.5 ps against 400``
    * - ``check-clocks-selftest``
-     - ``clock_skewed_tap``: the tap of u_core_l2 31 ps late
-     - ``clock_taps: tap arrivals spread 31.0 ps at SS, limit 15``
+     - ``clock_skewed_tap``: the tap of u_core_l2 31 ps late; the same
+       sessions against 128 SRAM clock pins, with one macro clock pin
+       untimed, and with the taps held to 150 ps;
+       ``clock_second_pin``: eight cores whose state memory takes its write
+       clock behind more delay cells than its read clock, timed by
+       ``checks/flat_timing.tcl`` itself (the check before 7334125 passed
+       it)
+     - ``clock_taps: tap arrivals spread 31.0 ps at SS, limit 15``;
+       ``clock_sinks: 96 SRAM clock pins on the macros at SS, not 128``;
+       ``clock_sinks: 96 SRAM clock pins timed on clk at SS, of 97 on the
+       macros``; ``clock_tap_budget: tap of u_core_l2``;
+       ``clock_latency: 618.2 ps to u_core_l0/u_state/wclk at SS, limit
+       595``
    * - ``check-shares-selftest``
      - ``shares_hold_bad.def``: six HB cells and twenty SLVT buffers among
        forty inverters
