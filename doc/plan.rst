@@ -375,7 +375,9 @@ SRAM clock pin, with the SRAM clocks on the register tree.
 The core flows of releases 1.x and 2.0 hold the mean ``clk`` arrival at the
 core's flops to the 300 ps at SS, as a budget, and do not read the latest
 pin. The 595 ps from the cluster pin to every flop and SRAM clock is held by
-the flat clock check of the cluster.
+the flat clock check of the cluster, which reads every flop clock pin and
+every SRAM clock pin, both of each state memory: 128 SRAM clock pins in
+the cluster, 176 with six engines.
 
 The spine's registers hang on the row nodes and the root, and each of these
 leaves has a delay chain of two buffer sizes ahead of it that balances it to

@@ -425,3 +425,13 @@ ends at an SRAM rests on the typical-only SRAM views and is an estimate: the
      - 
      - 
      - sram_paths.rst
+   * - every release, both levels
+     - 7334125 (layouts of ec8fdfb)
+     - layouts of 1.0, 1.1, 1.2, 2.0 and the six-engine first pass rebuilt, ``signoff run --only slack`` on each level (every slack equals its release run's), then each release's own checks with the flat clock check over every SRAM clock pin (128, 176 in 3.0): every clock figure unchanged, every own check passes but the 2.0 and 3.0 IR sums, which need whole runs
+     - as the release runs
+     - 0
+     - as the release runs
+     - 
+     - 
+     - 
+     - clock_pins.rst

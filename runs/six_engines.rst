@@ -380,7 +380,8 @@ check:
      - 1.0's budgets
    * - taps, latency, skew (flat, SS / FF)
      - taps within 6.6 / 5.1 ps, latest pin 582.1 / 358.7 ps, skew 40.4 /
-       49.0 ps, 128 SRAM clock pins
+       49.0 ps; the same over all 176 SRAM clock pins when run again at
+       7334125 (the first pass read 128, ``runs/clock_pins.rst``)
      - 15 ps, 595 ps, 100 ps
    * - hold cells
      - core 2.89%, flat 2.85%
@@ -478,12 +479,11 @@ The trial tree reads 13.8 ps later than the routed core and keeps only
 1.1 ps of the share, so a netlist that grows the tree can stop the flow
 at the trial check where the routed core would still pass.
 
-The flat clock check takes its sinks from the register list too, so it
-reads one of the two clock pins of each state memory, 128 of the
-cluster's 176 SRAM clock pins here (96 of 128 with four engines). In this core the two
-clock pins of a state memory see the clock within 0.4 ps of each other and
-over 25 ps before the latest pin, so the cluster's figure holds, but the
-check does not read the second pin.
+The flat clock check takes the SRAM clock pins from the macros as this
+check does, all 176 of the cluster, both of each state memory
+(``runs/clock_pins.rst``). On this layout the two clock pins of a state
+memory see the clock within 0.6 ps of each other, the latest SRAM clock pin
+is at 579.0 ps at SS, and the cluster's figures are those above.
 
 
 Outline
@@ -544,8 +544,6 @@ What failed and what was not run
   at SS (1.8 ps in 2.0), the two northern rows 5 to 6 ps earlier than the
   two southern ones, which the H-tree's matched layout does not explain and
   which was not traced.
-- The flat clock check reads one of the two clock pins of each state
-  memory (Clock share check); the core's own check reads both.
 - Not run: a hand-off of 3.0 (``make handoff`` builds 1.x and 2.0 only), the
   release bars (``--release``), and a tree above the taps made faster,
   which the first pass did not need.
