@@ -122,3 +122,31 @@ write clocks of a core as well (3,969 pins instead of 3,965): the mean
 moved by 0.004 ps at SS and 0.002 ps at FF, and every port margin is the
 recorded one to 0.1 ps (least 6.5 ps in 1.x, 5.1 ps in 2.0, 9.5 ps in
 3.0).
+
+Whole runs
+----------
+
+Then, one at a time on the same build at c0f6922 (the later commits change
+only records):
+
+- ``make signoff-1ghz``: exit 0 in 22 min 41 s. ``SIGNOFF PASS`` at
+  ``ncc_core_1ghz`` (29 checks) and ``ncc_cluster_1ghz`` (30), every own
+  check passes, the IR sum among them (1.13% VDD, 1.11% VSS, estimates, as
+  recorded). ``make handoff-1ghz`` (5 min 26 s) wrote
+  ``build/handoff_2_0``, whose ``reports/clock_pins.csv`` lists all 128
+  SRAM clock pins, 16 a core, and whose clock report gives the figures
+  above.
+- ``make signoff-eco2``: exit 0 in 20 min 24 s. ``SIGNOFF PASS`` at
+  ``ncc_core_eco2`` (30) and ``ncc_cluster_eco2`` (30), every own check
+  passes. ``make handoff-eco2`` (5 min 47 s) wrote ``build/handoff_1_2``
+  with the 128 pins.
+- ``make signoff-6e``: 24 min 31 s, exit 2 as at 3b3bfd8.
+  ``ncc_core_6e`` passed 28 checks and failed only its die-area goal
+  (20,622 against 20,385 um2), ``ncc_cluster_6e`` passed 29 and failed
+  only ``levels``. Every own check passes: the flat clock check over the
+  176 SRAM clock pins, the IR sum (0.929% VDD and 0.945% VSS over both
+  levels, estimates), and the core's clock share check and its self-test.
+
+The 1.0 and 1.1 hand-offs were not written again; the clock pin lists that
+their earlier runs wrote hold one clock pin of each state memory, and their
+figures are those above.

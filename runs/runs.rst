@@ -435,3 +435,33 @@ ends at an SRAM rests on the typical-only SRAM views and is an estimate: the
      - 
      - 
      - clock_pins.rst
+   * - ncc_core_1ghz, ncc_cluster_1ghz
+     - c0f6922
+     - ``make signoff-1ghz`` (22 min 41 s) with the clock check over all 128 SRAM clock pins: SIGNOFF PASS at both levels, every own check passes; ``make handoff-1ghz`` written again
+     - +33.1, +56.6 (sign-off); flat +46.2
+     - 0
+     - +14.7, +12.0 (sign-off); flat +12.0
+     - 
+     - 0 (sampled windows)
+     - 
+     - clock_pins.rst
+   * - ncc_core_eco2, ncc_cluster_eco2
+     - c0f6922
+     - ``make signoff-eco2`` (20 min 24 s) with the clock check over all 128 SRAM clock pins: SIGNOFF PASS at both levels, every own check passes; ``make handoff-eco2`` written again
+     - +11.2 (estimate), +174.2 (sign-off); flat +10.5 (estimate)
+     - 0
+     - +12.7, +13.0 (sign-off); flat +12.7
+     - 
+     - 0 (sampled windows)
+     - 
+     - clock_pins.rst
+   * - ncc_core_6e, ncc_cluster_6e
+     - c0f6922
+     - ``make signoff-6e`` (24 min 31 s) with the clock check over all 176 SRAM clock pins: core 28 passed and failed only the die-area goal (20,622 against 20,385 um2), cluster 29 passed and failed only levels; every own check passes
+     - +125.2, +130.7 (sign-off); flat +119.9
+     - 0
+     - +13.7, +15.3 (sign-off); flat +13.7
+     - 
+     - 0 (sampled windows)
+     - 3,923, 2,798
+     - clock_pins.rst
